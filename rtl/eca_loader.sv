@@ -159,10 +159,16 @@ module eca_loader #(
       write_pair    <= beat[0] ^ slot_low[1];
       write_address <= {beat[8:6], beat[5:1]};
       write_data    <= swap_halves ? {beat_data[63:0], beat_data[127:64]} : beat_data;
-      cfg_address   <= code_address;
     end
   end
 
-  assign cfg_data = write_data[47:0];
+  // The microcode bus has its own register, loaded by CODE beats only, so
+  // that counter beats do not toggle it across the spine and into every tile.
+  always_ff @(posedge clk) begin
+    if (state == CODE && beat_take) begin
+      cfg_address <= code_address;
+      cfg_data    <= beat_data[47:0];
+    end
+  end
 
 endmodule
