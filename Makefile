@@ -114,7 +114,8 @@ stitch-tile: place-tile
 cts-tile: stitch-tile
 	$(STAGE) cts $(TILE) \
 	  --inputs $(TILE)/stitch.odb $(TILE_SDC) $(TILE_COMMON) flow/eca_tile/corners.tcl flow/eca_tile/cts.tcl \
-	  --outputs $(TILE)/cts.odb -- \
+	    flow/eca_tile/scan_order.tcl \
+	  --outputs $(TILE)/cts.odb $(TILE)/cts_chains.txt -- \
 	  $(BACKEND) flow/eca_tile/cts.tcl
 
 groute-tile: cts-tile
@@ -137,7 +138,7 @@ gds-tile: route-tile
 
 # The chains are simulated in the routed netlist, hold buffers included.
 scan-check-tile: route-tile
-	python3 tests/scan_check.py --netlist $(TILE)/final.v --chains $(TILE)/scan_chains.txt \
+	python3 tests/scan_check.py --netlist $(TILE)/final.v --chains $(TILE)/cts_chains.txt \
 	  --work $(TILE)/scan_check
 
 # One session a corner, so that each view has its own corner's delays. The

@@ -37,6 +37,13 @@ estimate_parasitics -placement
 detailed_placement
 global_connect
 
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/eca_tile/scan_order.tcl
+reorder_chains_by_leaf [ord::get_db_block] 4 $::env(TILE_DIR)/cts_chains.txt
+
 # Port budgets count from the mean clock arrival at the registers once the
 # tree exists, so the constraints are read again.
 set ::clock_tree_built 1
