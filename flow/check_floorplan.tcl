@@ -79,6 +79,24 @@ proc flop_counts {block} {
   return [list $plain $scan]
 }
 
+# SLVT cells among the standard cells, fill and taps left out
+proc slvt_share {block} {
+  set cells 0
+  set slvt  0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  if {$cells == 0} {
+    error "no standard cells"
+  }
+  return [list $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -93,6 +111,7 @@ set keepout_layers    {M1 M2 M3 M4}
 set tile_top_layer    M5
 set array_top_layer   M7
 set sram_orientation  R0
+set slvt_limit        35.0
 
 set level $::env(CHECK_LEVEL)
 if {$level in {tile array}} {
@@ -164,6 +183,12 @@ if {$level eq "tile"} {
     }
     result "tile pin edge" [expr {$count > 0 && [llength $off_edge] == 0}] \
       "$count pin shapes, [llength $off_edge] off the bottom edge [lrange $off_edge 0 4]"
+  }
+
+  guarded "tile SLVT share" {
+    lassign [slvt_share $block] slvt cells share
+    result "tile SLVT share" [expr {$share <= $slvt_limit}] \
+      [format "%d of %d cells, %.1f %%, limit %.0f %%" $slvt $cells $share $slvt_limit]
   }
 
   guarded "tile scan flops" {
@@ -470,6 +495,12 @@ if {$level eq "array"} {
     set layout [lsort -integer [dict values $rows]]
     result "SRAM orientation" [expr {$count == 8 && $wrong == 0 && $layout eq {4 4}}] \
       "$count SRAMs in rows of [join $layout " and "], $wrong not $sram_orientation"
+  }
+
+  guarded "array SLVT share" {
+    lassign [slvt_share $block] slvt cells share
+    result "array SLVT share" [expr {$share <= $slvt_limit}] \
+      [format "%d of %d top cells, %.1f %%, limit %.0f %%" $slvt $cells $share $slvt_limit]
   }
 
   guarded "array scan flops" {
