@@ -99,16 +99,9 @@ module eca_tile (
     ctr_rsp_data_q   <= ctr_rsp_data;
     sfu_rsp_thread_q <= sfu_rsp_thread;
     sfu_rsp_data_q   <= sfu_rsp_data;
+    cfg_address_q    <= cfg_address;
+    cfg_data_q       <= {cfg_data[47:38], cfg_data[31:0]};
     batch_parity_q   <= batch_parity;
-  end
-
-  // The configuration bus carries counter beats between words, so its
-  // registers load only with cfg_valid to keep the microcode inputs quiet.
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      cfg_address_q <= cfg_address;
-      cfg_data_q    <= {cfg_data[47:38], cfg_data[31:0]};
-    end
   end
 
   // ==========================================================================
