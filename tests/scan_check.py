@@ -85,7 +85,7 @@ def read_ports(netlist, top):
     return ports
 
 
-def write_bench(path, top, ports, lengths, patterns):
+def write_bench(path, top, ports, lengths, patterns, inversions=None):
     chains = len(lengths)
     longest = max(lengths)
     cycles = longest + CHECKED_BITS
@@ -129,8 +129,10 @@ def write_bench(path, top, ports, lengths, patterns):
         lines.append(f"      scan_in[{chain}] = PATTERN_{chain}[cycle];")
     lines.append("      @(posedge clk);")
     lines.append("      #2;")
+    if inversions is None:
+        inversions = [length % 2 for length in lengths]
     for chain, length in enumerate(lengths):
-        inverted = length % 2
+        inverted = inversions[chain]
         lines += [
             f"      if (cycle >= {length - 1} && cycle - {length - 1} < {CHECKED_BITS}) begin",
             f"        checked[{chain}] = checked[{chain}] + 1;",

@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py    Flat timing sessions, crossbar slack table and verdict
+# ============================================================================
+
+import argparse
+import csv
+import os
+import re
+import subprocess
+import sys
+import time
+
+SESSIONS = [
+    ("func", "SS"),
+    ("func", "FF"),
+    ("shift", "SS"),
+    ("shift", "FF"),
+    ("shift_free", "SS"),
+    ("shift_free", "FF"),
+]
+
+# The crossbar table comes from functional setup at the slow corner
+TABLE_SESSION = ("func", "SS")
+GROUPS = ["crossbar_out", "crossbar_in", "other"]
+
+TILE_NAME = re.compile(r"^tiles\[(\d+)\]\.tile$")
+NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
+
+
+class ReportError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Report parsing
+# ----------------------------------------------------------------------------
+
+def read_report(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing report {path}")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[-1] != "end of report":
+        raise ReportError(f"unfinished report {path}")
+    return lines[:-1]
+
+
+def parse_single(path, pattern):
+    lines = [line for line in read_report(path) if line.strip()]
+    if len(lines) != 1:
+        raise ReportError(f"{path}: expected one line, found {len(lines)}")
+    match = re.fullmatch(pattern, lines[0].strip())
+    if not match:
+        raise ReportError(f"{path}: cannot parse '{lines[0]}'")
+    return float(match.group(1))
+
+
+def parse_check_setup(path, noun):
+    # Empty when clean, else one count line followed by the indented names
+    lines = [line for line in read_report(path) if line.strip()]
+    if not lines:
+        return 0, []
+    match = re.fullmatch(rf"Warning: There (?:is|are) (\d+) {noun}s?\.", lines[0].strip())
+    if not match:
+        raise ReportError(f"{path}: cannot parse '{lines[0]}'")
+    names = [line.strip() for line in lines[1:]]
+    if any(not line.startswith(" ") for line in lines[1:]):
+        raise ReportError(f"{path}: unexpected line after the count")
+    count = int(match.group(1))
+    if count != len(names):
+        raise ReportError(f"{path}: count {count} but {len(names)} names listed")
+    return count, names
+
+
+def parse_annotation(path, ties):
+    lines = read_report(path)
+    counts = {}
+    drivers = []
+    for line in lines:
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip())
+        if match:
+            counts[match.group(2)] = int(match.group(1))
+        elif line.startswith("  "):
+            continue
+        elif line.startswith(" "):
+            drivers.append(line.strip())
+        else:
+            raise ReportError(f"{path}: cannot parse '{line}'")
+    if set(counts) != {"unannotated", "partially unannotated"}:
+        raise ReportError(f"{path}: driver counts missing")
+    if sum(counts.values()) != len(drivers):
+        raise ReportError(f"{path}: counts {counts} but {len(drivers)} drivers listed")
+
+    # SPEF escapes brackets, the timer's names do not
+    unexempt = [name for name in drivers if name.replace("\\", "").rsplit("/", 1)[0] not in ties]
+    return counts, len(drivers) - len(unexempt), unexempt
+
+
+def parse_listing(path, keyword):
+    names = []
+    for line in read_report(path):
+        match = re.fullmatch(rf"{keyword} (\S+)", line)
+        if not match:
+            raise ReportError(f"{path}: cannot parse '{line}'")
+        names.append(match.group(1))
+    return names
+
+
+def parse_channel(path):
+    lines = read_report(path)
+    match = re.fullmatch(r"tile (\S+) group (\S+) pins (\d+)", lines[0]) if lines else None
+    if not match:
+        raise ReportError(f"{path}: header missing")
+    if int(match.group(3)) == 0:
+        raise ReportError(f"{path}: no pins in group {match.group(2)}")
+    slacks = []
+    for line in lines[1:]:
+        found = re.fullmatch(rf"\s*{NUMBER}\s+slack \((MET|VIOLATED)\)", line)
+        if found:
+            slacks.append(float(found.group(1)))
+    if "No paths found." in (line.strip() for line in lines):
+        raise ReportError(f"{path}: no timed path through the group")
+    if len(slacks) != 1:
+        raise ReportError(f"{path}: expected one slack line, found {len(slacks)}")
+    return slacks[0]
+
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+def run_session(args, mode, corner, reports):
+    os.makedirs(reports, exist_ok=True)
+    done = os.path.join(reports, "session.done")
+    if os.path.exists(done):
+        os.remove(done)
+    env = dict(os.environ)
+    env.update({
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_REPORTS": reports,
+        "FLAT_CLOCKS": "ideal" if args.ideal_clocks else "propagated",
+        "FLAT_CHANNELS": "1" if (mode, corner) == TABLE_SESSION else "0",
+        "FLAT_ARRAY_NETLIST": args.array_netlist,
+        "FLAT_TILE_NETLIST": args.tile_netlist,
+        "FLAT_ARRAY_SPEF": "" if args.no_parasitics else args.array_spef,
+        "FLAT_TILE_SPEF": "" if args.no_parasitics else args.tile_spef,
+    })
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+               "flow/flat_timing.tcl"]
+    log_path = os.path.join(args.out, f"{mode}_{corner}.log")
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT)
+        _, status, usage = os.wait4(process.pid, 0)
+    seconds = time.monotonic() - start
+    code = os.waitstatus_to_exitcode(status)
+    memory_gb = usage.ru_maxrss / 1024 / 1024
+    finished = code == 0 and os.path.isfile(done)
+    return finished, code, seconds, memory_gb, log_path
+
+
+def judge_session(args, mode, corner, reports):
+    result = {}
+    result["setup"] = parse_single(os.path.join(reports, "setup_worst.rpt"), rf"worst slack max {NUMBER}")
+    result["hold"] = parse_single(os.path.join(reports, "hold_worst.rpt"), rf"worst slack min {NUMBER}")
+    result["setup_tns"] = parse_single(os.path.join(reports, "setup_total.rpt"), rf"tns max {NUMBER}")
+    result["hold_tns"] = parse_single(os.path.join(reports, "hold_total.rpt"), rf"tns min {NUMBER}")
+    result["unclocked"], _ = parse_check_setup(os.path.join(reports, "unclocked.rpt"),
+                                               r"unclocked register/latch pin")
+    result["unconstrained"], result["unconstrained_names"] = parse_check_setup(
+        os.path.join(reports, "unconstrained.rpt"), r"unconstrained endpoint")
+    result["tiles"] = parse_listing(os.path.join(reports, "tiles.txt"), "tile")
+    ties = set(parse_listing(os.path.join(reports, "ties.txt"), "tie"))
+    if not args.no_parasitics:
+        result["annotation"] = parse_annotation(os.path.join(reports, "annotation.rpt"), ties)
+    if (mode, corner) == TABLE_SESSION:
+        result["channels"] = {}
+        for tile in result["tiles"]:
+            label = re.sub(r"[^0-9A-Za-z]+", "_", tile)
+            for group in GROUPS:
+                result["channels"][(tile, group)] = parse_channel(
+                    os.path.join(reports, "channels", f"{label}_{group}.rpt"))
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Crossbar table
+# ----------------------------------------------------------------------------
+
+def tile_positions(tiles, expected):
+    positions = {}
+    for tile in tiles:
+        match = TILE_NAME.fullmatch(tile)
+        if not match:
+            raise ReportError(f"tile instance {tile} does not name a tile position")
+        positions[int(match.group(1))] = tile
+    missing = sorted(set(range(expected)) - set(positions))
+    extra = sorted(set(positions) - set(range(expected)))
+    if len(tiles) != expected or missing or extra:
+        raise ReportError(f"expected tiles 0 to {expected - 1}, found {len(tiles)}"
+                          f" (missing {missing}, unexpected {extra})")
+    return positions
+
+
+def write_table(args, positions, channels, estimate):
+    row_tiles = args.tiles // 2
+    rows = []
+    for index in range(args.tiles):
+        tile = positions[index]
+        out, into, other = (channels[(tile, group)] for group in GROUPS)
+        rows.append({
+            "tile": index,
+            "row": "upper" if index < row_tiles else "lower",
+            "column": index % row_tiles,
+            "crossbar_out_ps": out,
+            "crossbar_in_ps": into,
+            "crossbar_ps": min(out, into),
+            "other_channels_ps": other,
+        })
+
+    with open(os.path.join(args.out, "crossbar_slack.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+
+    title = "Crossbar Setup Slack by Tile Position"
+    lines = [title, "=" * len(title), ""]
+    lines.append("The following table gives the worst setup slack at SS in functional mode,")
+    lines.append("from flat timing of the array with every tile's own netlist. Crossbar out")
+    lines.append("covers paths through the tile's ctr_req_ outputs, crossbar in paths through")
+    lines.append("its ctr_ inputs, and other channels paths through its sfu\\_, out\\_, cfg\\_ and")
+    lines.append("batch\\_ pins. Slacks are in ps.")
+    if estimate:
+        lines.append("")
+        lines.append("These figures are estimates: " + "; ".join(estimate) + ".")
+    lines.append("")
+    header = ["Tile", "Row", "Column", "Crossbar out", "Crossbar in", "Crossbar", "Other channels"]
+    cells = [[str(row["tile"]), row["row"], str(row["column"])]
+             + [f"{row[key]:.1f}" for key in
+                ("crossbar_out_ps", "crossbar_in_ps", "crossbar_ps", "other_channels_ps")]
+             for row in rows]
+    widths = [max(len(header[i]), *(len(cell[i]) for cell in cells)) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    lines.append("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    lines.append(rule)
+    for cell in cells:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(cell, widths)).rstrip())
+    lines.append(rule)
+    with open(os.path.join(args.out, "crossbar_slack.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return rows
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--array-netlist", required=True)
+    parser.add_argument("--array-spef", default="")
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--tile-spef", default="")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--tiles", type=int, default=12)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--no-parasitics", action="store_true")
+    parser.add_argument("--ideal-clocks", action="store_true")
+    parser.add_argument("--only", nargs="*", default=None,
+                        help="sessions as MODE_CORNER, for example func_SS")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    verdicts = []
+    failed = []
+
+    def verdict(name, ok, text):
+        verdicts.append(f"{'PASS' if ok else 'FAIL'}  {name:<28} {text}")
+        if not ok:
+            failed.append(name)
+
+    # Estimate settings and partial runs can never pass
+    estimate = []
+    if args.no_parasitics:
+        estimate.append("no parasitics read, estimate only")
+    if args.ideal_clocks:
+        estimate.append("ideal clocks, no clock tree timed")
+    sessions = SESSIONS
+    if args.only is not None:
+        sessions = [session for session in SESSIONS if "_".join(session) in args.only]
+        if not sessions:
+            sys.exit("flat_timing.py: --only names no session")
+        if len(sessions) < len(SESSIONS):
+            estimate.append("only " + " ".join("_".join(session) for session in sessions) + " run")
+
+    inputs = [args.array_netlist, args.tile_netlist]
+    if not args.no_parasitics:
+        inputs += [args.array_spef, args.tile_spef]
+    missing = [path for path in inputs if not path or not os.path.isfile(path)]
+    if missing:
+        verdict("inputs", False, "missing " + " ".join(repr(path) for path in missing))
+    else:
+        verdict("inputs", True, " ".join(inputs))
+
+    results = {}
+    usage = []
+    if not missing:
+        for mode, corner in sessions:
+            name = f"{mode} {corner}"
+            reports = os.path.join(args.out, f"{mode}_{corner}")
+            finished, code, seconds, memory_gb, log_path = run_session(args, mode, corner, reports)
+            usage.append((mode, corner, seconds, memory_gb, code))
+            print(f"{name}: {seconds:.0f} s, {memory_gb:.2f} GB, exit {code}", flush=True)
+            if not finished:
+                verdict(f"{name} session", False, f"stopped with exit code {code}, see {log_path}")
+                continue
+            try:
+                results[(mode, corner)] = judge_session(args, mode, corner, reports)
+            except ReportError as error:
+                verdict(f"{name} reports", False, str(error))
+
+    with open(os.path.join(args.out, "sessions.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["mode", "corner", "seconds", "peak_memory_gb", "exit_code"])
+        for mode, corner, seconds, memory_gb, code in usage:
+            writer.writerow([mode, corner, f"{seconds:.0f}", f"{memory_gb:.2f}", code])
+
+    # Per-session checks
+    for (mode, corner), result in results.items():
+        name = f"{mode} {corner}"
+        try:
+            tile_positions(result["tiles"], args.tiles)
+            verdict(f"{name} tiles", True, f"{len(result['tiles'])} tile instances at positions 0 to {args.tiles - 1}")
+        except ReportError as error:
+            verdict(f"{name} tiles", False, str(error))
+
+        verdict(f"{name} setup", result["setup"] >= 0,
+                f"worst {result['setup']:+.2f} ps, total {result['setup_tns']:.2f} ps")
+        verdict(f"{name} hold", result["hold"] >= 0,
+                f"worst {result['hold']:+.2f} ps, total {result['hold_tns']:.2f} ps")
+        verdict(f"{name} unclocked", result["unclocked"] == 0,
+                f"{result['unclocked']} register clock pins without a clock")
+
+        # With scan_en held, the timer passes no rising edge through a clock
+        # gate, so the gated flops are untimed here and timed in shift_free.
+        count = result["unconstrained"]
+        if mode == "shift" and count:
+            free = results.get(("shift_free", corner))
+            covered = free is not None and free["unconstrained"] == 0 and free["unclocked"] == 0
+            verdict(f"{name} unconstrained", covered,
+                    f"{count} endpoints untimed behind held clock gates, "
+                    + ("all timed in shift_free " + corner if covered
+                       else "shift_free " + corner + " did not time them"))
+        else:
+            verdict(f"{name} unconstrained", count == 0, f"{count} unconstrained endpoints")
+
+        if "annotation" in result:
+            counts, exempt, unexempt = result["annotation"]
+            verdict(f"{name} parasitics", not unexempt,
+                    f"{counts['unannotated']} unannotated and {counts['partially unannotated']}"
+                    f" partially annotated drivers, {exempt} of them tie cells"
+                    + (f", first {unexempt[0]}" if unexempt else ""))
+
+    # Crossbar table
+    table = results.get(TABLE_SESSION)
+    if table is not None and "channels" in table:
+        try:
+            positions = tile_positions(table["tiles"], args.tiles)
+            rows = write_table(args, positions, table["channels"], estimate)
+            worst = min(rows, key=lambda row: min(row["crossbar_ps"], row["other_channels_ps"]))
+            worst_slack = min(worst["crossbar_ps"], worst["other_channels_ps"])
+            verdict("crossbar table", worst_slack >= 0,
+                    f"{len(rows)} positions, worst {worst_slack:+.2f} ps at tile {worst['tile']}")
+        except ReportError as error:
+            verdict("crossbar table", False, str(error))
+    else:
+        verdict("crossbar table", False, "functional SS session gave no channel reports")
+
+    for reason in estimate:
+        verdict("estimate", False, reason)
+
+    final = "FAIL" if failed else "PASS"
+    verdicts.append(f"{final}  flat timing" + (f" ({len(failed)} checks failed)" if failed else ""))
+    with open(os.path.join(args.out, "verdict.txt"), "w") as handle:
+        handle.write("\n".join(verdicts) + "\n")
+    print("\n".join(verdicts))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
