@@ -735,18 +735,32 @@ leakage while allowing timing repair to use the fast flavour on critical paths.
 
 The design is full scan. Scan flops and chains are inserted after synthesis.
 The RTL holds the scan ports with ``scan_out`` tied low. Each tile has four
-chains of about ``6,197 / 4 = 1,549`` flops. The top has eight chains. Chain
-``j`` of row ``r`` enters at ``scan_in[4r+j]``, passes through chain ``j`` of
-the six tiles of row ``r`` from west to east, then through a share of the top's
-own flops, and leaves at ``scan_out[4r+j]``. The top had 6,770 flops of its own
-at the first synthesis, made with 16 tiles, so a top chain is at most about
+chains of about ``6,197 / 4 = 1,549`` flops. In each chain the flops are
+visited one clock-tree leaf at a time, so that a scan link seldom joins two
+branches of the tree and needs no hold buffer.
+
+The top has eight chains. Chain ``j`` of row ``r`` enters at
+``scan_in[4r+j]``, passes through chain ``j`` of the six tiles of row ``r``
+from west to east, then through a share of the top's own flops, and leaves at
+``scan_out[4r+j]``. The 5,988 top flops of the 12-tile netlist are cut into
+eight stripes of equal count by height, and each chain takes the stripe of
+the same rank as its ``scan_out`` pin on the east edge. A top chain holds
+about
 
 ::
 
-    6 x 1,549 + 6,770 / 8  =  9,294 + 846  =  about 10,140 flops
+    6 x 1,549 + 5,988 / 8  =  9,294 + 749  =  about 10,043 flops
+
+A lockup latch (DLLx1) follows every tile on a top chain, clocked by the net
+on the launching tile's ``clk`` pin. The last flop of a tile chain is
+clocked through the tile's own tree, about 250 ps after the tile pin, while
+the next tile and the top's flops are clocked at other points of the top
+tree. The latch holds the shifted bit until the falling edge, which removes
+the hold check from the link. There are 48 such latches.
 
 The test enable of every clock gate is tied to ``scan_en`` (section 6.1). The
-project's scripts simulate a shift through every chain.
+project's scripts simulate a shift through every chain, with each tile
+modelled at the top by shift registers of its chain lengths.
 
 11. Targets
 ===========
