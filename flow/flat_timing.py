@@ -109,6 +109,16 @@ def parse_listing(path, keyword):
     return names
 
 
+# Rising-edge insertion delay, lowest and highest, and their difference
+def parse_latency(path):
+    text = "\n".join(read_report(path))
+    latency = re.search(rf"^\s*{NUMBER}\s+{NUMBER} latency$", text, re.MULTILINE)
+    skew = re.search(rf"^\s*{NUMBER} skew$", text, re.MULTILINE)
+    if not latency or not skew:
+        raise ReportError(f"{path}: no latency or skew line")
+    return float(latency.group(1)), float(latency.group(2)), float(skew.group(1))
+
+
 def parse_channel(path):
     lines = read_report(path)
     match = re.fullmatch(r"tile (\S+) group (\S+) pins (\d+)", lines[0]) if lines else None
@@ -173,6 +183,8 @@ def judge_session(args, mode, corner, reports):
                                                r"unclocked register/latch pin")
     result["unconstrained"], result["unconstrained_names"] = parse_check_setup(
         os.path.join(reports, "unconstrained.rpt"), r"unconstrained endpoint")
+    if not args.ideal_clocks:
+        result["latency"] = parse_latency(os.path.join(reports, "clock_latency.rpt"))
     result["tiles"] = parse_listing(os.path.join(reports, "tiles.txt"), "tile")
     ties = set(parse_listing(os.path.join(reports, "ties.txt"), "tie"))
     if not args.no_parasitics:
@@ -343,6 +355,11 @@ def main():
                 f"worst {result['setup']:+.2f} ps, total {result['setup_tns']:.2f} ps")
         verdict(f"{name} hold", result["hold"] >= 0,
                 f"worst {result['hold']:+.2f} ps, total {result['hold_tns']:.2f} ps")
+        if "latency" in result:
+            low, high, skew = result["latency"]
+            verdict(f"{name} clock tree", high > low > 0,
+                    f"insertion delay {low:.1f} to {high:.1f} ps over the registers of both levels,"
+                    f" skew {skew:.1f} ps")
         verdict(f"{name} unclocked", result["unclocked"] == 0,
                 f"{result['unclocked']} register clock pins without a clock")
 

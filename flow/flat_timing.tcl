@@ -138,6 +138,13 @@ report_checks -path_delay min -group_path_count 20 -digits 2 \
   -fields {slew cap fanout} > $reports/hold_paths.rpt
 log_step slack
 
+# Insertion delay and skew over the registers of both levels, since the
+# sign-off figures of each level count its own registers only
+if {$propagated} {
+  report_clock_latency -include_internal_latency -digits 1 > $reports/clock_latency.rpt
+  end_report $reports/clock_latency.rpt
+}
+
 check_setup -verbose -no_clock > $reports/unclocked.rpt
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 end_report $reports/unclocked.rpt
