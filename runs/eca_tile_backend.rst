@@ -224,7 +224,46 @@ flops where M2 is busiest. Ordering each chain by clock gate within its
 stripe should remove most of them, and is the next change to make before
 routing again.
 
-5. GDS and Views
+5. Scan Order by Clock Leaf
+===========================
+
+The 3,975 hold buffers of the first tree came from scan links. Of the hold
+buffers in that database, 3,352 fed an SI pin and 107 a D pin. A chain
+ordered by position alone joins flops on different branches of the tree,
+and the link sees their skew (up to 96 ps at FF) against a clock-to-output
+of about 35 ps.
+
+The cts stage now reorders each chain after the tree is built
+(flow/eca_tile/scan_order.tcl). Each chain keeps its flops but visits them
+one clock leaf at a time: the leaves of the western half of its stripe
+upward and those of the eastern half downward, by their centres, with a
+nearest-neighbour walk inside each leaf. A hold buffer is then needed only
+where a link passes from one leaf to the next. The chains file of the stage
+(cts_chains.txt) gives the new first and last flops, and the shift check of
+the routed netlist reads it.
+
+The netlist was synthesized again for this run from the RTL at ee2c3d6,
+whose content equals that of the earlier runs. The figures of the two trees
+are given in the following table (parasitics estimated from placement).
+
+==============================  ==================  ==================
+Quantity                        tile_cts_1          tile_cts_3
+==============================  ==================  ==================
+Chain order                     position            clock leaf
+Clock leaves visited            \-                  163 to 254 a chain
+Hold endpoints before repair    3,495               733
+Worst hold before repair        -45.8 ps            -43.6 ps
+Hold buffers                    3,975               1,072
+Worst setup after repair        +14.3 ps            +39.8 ps
+Worst hold after repair         +1.3 ps             +5.7 ps
+Utilization after repair        64%                 61%
+==============================  ==================  ==================
+
+The global route of the new tree (tile_groute_3) added 32 hold buffers and
+ended at -1.1 ps of setup and +8.6 ps of hold on its estimates, with zero
+overflow. Usage of the derated M2 and M3 resources was 66.2% and 51.4%.
+
+6. GDS and Views
 ================
 
 The gds stage (flow/eca_tile/gds.sh) writes a run-time KLayout technology
@@ -236,7 +275,7 @@ constraints without set_driving_cell and derates. Neither could run,
 because the route did not finish, so build/eca_tile/eca_tile.lef and the
 Liberty views are still those of the placed tile.
 
-6. Sign-off
+7. Sign-off
 ===========
 
 The whole sign-off run (``signoff run signoff/eca_tile.toml -j 8``) was
@@ -270,7 +309,7 @@ already, so the fault is in the RTL or in the configuration, which lists no
 the routed wires and cannot run before the detailed route. signoff/pending
 holds a row for the routing check and one for the unread inputs.
 
-7. Checks Run and Not Run
+8. Checks Run and Not Run
 =========================
 
 Run and passed: the scan check on the stitched netlist and on the netlist of

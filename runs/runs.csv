@@ -23,3 +23,8 @@ tile_groute_2,eca_tile,groute,8.6,0,-3.8,0,,4944,uncommitted 8725034
 tile_route_2,eca_tile,route,,,,0,9478,4944,uncommitted 8725034
 tile_ir_1,eca_tile,ir,,,,,,4393,777ed07
 tile_route_3,eca_tile,route,,,,0,1132,4944,8e3e091
+tile_cts_2,eca_tile,cts,66.3,0,8.9,,,4721,7c12f1b
+tile_place_6,eca_tile,place,81.6,0,10.9,,,4418,ee2c3d6
+tile_stitch_2,eca_tile,stitch,73.2,0,10.8,,,4418,ee2c3d6
+tile_cts_3,eca_tile,cts,39.8,0,5.7,,,4736,ee2c3d6
+tile_groute_3,eca_tile,groute,-1.1,,8.6,0,,4739,ee2c3d6
