@@ -103,7 +103,7 @@ BACKEND         := openroad -exit -no_init -threads $(BACKEND_THREADS)
 # of that iteration left in the database.
 ROUTE_ITERATIONS ?= 64
 
-.PHONY: stitch-tile scan-check-tile cts-tile groute-tile route-tile gds-tile
+.PHONY: stitch-tile scan-check-tile cts-tile groute-tile route-tile final-tile gds-tile
 
 stitch-tile: place-tile
 	$(STAGE) stitch $(TILE) \
@@ -124,26 +124,38 @@ groute-tile: cts-tile
 	  --outputs $(TILE)/groute.odb -- \
 	  $(BACKEND) flow/eca_tile/groute.tcl
 
+# The detailed route alone takes over two hours on eleven threads, so it has
+# a stage and a thread count of its own, and fill and extraction follow in
+# the final stage.
+ROUTE_THREADS := 11
+
 route-tile: groute-tile
 	$(STAGE) route $(TILE) \
 	  --inputs $(TILE)/groute.odb $(TILE_SDC) $(TILE_COMMON) flow/eca_tile/corners.tcl flow/eca_tile/route.tcl \
-	  --outputs $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef -- \
-	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(BACKEND) flow/eca_tile/route.tcl
+	  --outputs $(TILE)/route.odb -- \
+	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eca_tile/route.tcl
 
-gds-tile: route-tile
+final-tile: route-tile
+	$(STAGE) final $(TILE) \
+	  --inputs $(TILE)/route.odb $(TILE_SDC) $(TILE_COMMON) flow/eca_tile/corners.tcl flow/eca_tile/final.tcl \
+	  --outputs $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef -- \
+	  $(BACKEND) flow/eca_tile/final.tcl
+
+gds-tile: final-tile
 	$(STAGE) gds $(TILE) \
 	  --inputs $(TILE)/final.def flow/eca_tile/gds.sh \
 	  --outputs $(TILE)/final.gds -- \
 	  flow/eca_tile/gds.sh
 
 # The chains are simulated in the routed netlist, hold buffers included.
-scan-check-tile: route-tile
+scan-check-tile: final-tile
 	python3 tests/scan_check.py --netlist $(TILE)/final.v --chains $(TILE)/cts_chains.txt \
 	  --work $(TILE)/scan_check
 
 # One session a corner, so that each view has its own corner's delays. The
 # typical view serves the top's power and drop analysis.
-abstract-tile: route-tile
+abstract-tile: final-tile
 	$(STAGE) abstract_ss $(TILE) \
 	  --inputs $(TILE)/final.odb $(TILE)/final.spef $(TILE_SDC) $(TILE_COMMON) flow/eca_tile/abstract.tcl \
 	  --outputs $(TILE)/eca_tile.lef $(TILE)/eca_tile_ss.lib -- \
@@ -222,10 +234,10 @@ test-model:
 	python3 tests/test_model.py
 
 test-function-tile:
-	signoff run signoff/eca_tile.toml --only lock,design,bench,mutants -j 3 --out $(CI)/eca_tile
+	signoff run signoff/eca_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out $(CI)/eca_tile
 
 test-function-array:
-	signoff run signoff/eca_array.toml --only lock,design,bench,mutants -j 6 --out $(CI)/eca_array
+	signoff run signoff/eca_array.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI)/eca_array
 
 test-flow: place-tile synth-array
 	signoff run signoff/eca_tile.toml --early $(TILE)/place.odb --out $(CI)/eca_tile.early

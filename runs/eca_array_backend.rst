@@ -2,9 +2,9 @@
 .. eca_array_backend.rst    Array clock tree, routing and views
 .. ===========================================================================
 
-==========================================
+============================================
 Array Clock Tree, Routing and Hand-off Views
-==========================================
+============================================
 
 1. Design
 =========
@@ -13,11 +13,10 @@ The back end of the array takes the placed (or, once the chains are
 stitched, the stitched) database through four stages of
 flow/eca_array/array.mk, each run by the stage runner and each saving its
 database: cts-array, groute-array, route-array and then gds-array and
-abstract-array. An ECO stage (eco-array) is provided for the routed
-database and is not needed by the runs below. The runs recorded here used
-ARRAY_OUT=build/array_be and the views of the placed tile
-(TILE_VIEWS=build/tile_views_placed), whose clock tree path arcs read 0 to
-122.5 ps at SS and 0 to 62.5 ps at FF. Every figure that rests on those
+abstract-array. An ECO stage (eco-array) repairs the routed database when
+needed. The runs recorded here used ARRAY_OUT=build/array_be and the
+views of the placed tile (TILE_VIEWS=build/tile_views_placed), whose clock
+tree path arcs read 0 to 122.5 ps at SS and 0 to 62.5 ps at FF. Every figure that rests on those
 views, or on the typical-only SRAM model, is an estimate.
 
 The stages use the settings in the following table.
@@ -67,14 +66,17 @@ the mean over the 12 tiles of pin arrival plus that delay with the mean
 arrival at the top's own registers (mean_clock_arrival, SS). It then puts
 one BUFx2 at a time in front of the early branch, the tile driver or the
 root buffer, until the offset is within 10 ps or changes sign. With the
-placed views the tiles were 37 to 46 ps late, and two buffers went in
-front of the tile branch.
+placed views the tile registers were 46 ps early after the tree, and two
+buffers went in front of the tile branch. The builder itself had already
+put ten delay buffers (200 ps at SS) between the two drivers' common wire
+and the root buffer, so the tile branch starts that much earlier.
 
 The stock flow was tried first and dropped. With the tiles and SRAMs on
 the net, the builder put them and the 82 clock gates on one macro tree and
 inserted 1,182 delay buffers in the register tree (mean arrival 2,659 ps at
-SS). With the tiles and SRAMs off the net it inserted 127 and the mean was
-766 ps, but the tiles could not then be set apart from the registers.
+SS). With them off the net it balances only the clock gates against the
+free-running flops, with 132 delay buffers in array_cts_1 and 94 in
+array_cts_2.
 
 2.3 Clock Gate Clones
 ---------------------
@@ -94,3 +96,195 @@ flops by x. Five gates were cloned::
     sfu1.queues\[3\].queue.tail_gate.gate: 37 flops over 61 um, 2 gates
 
 The clock at a cloned loader gate then arrived at 682 ps against 412 ps.
+
+2.4 Results
+-----------
+
+The two full runs of the stage are compared in the following table
+(parasitics estimated from placement, setup at SS, hold at FF).
+
+==============================  ==============  ==============
+Quantity                        array_cts_1     array_cts_2
+==============================  ==============  ==============
+Clock gates cloned              none            5 into 14
+Mean register arrival, SS       825.9 ps        836.5 ps
+Mean register arrival, FF       493.9 ps        501.6 ps
+Tile registers against the      -22 to +18 ps   -33 to +7 ps
+top's, SS (middle of the arcs)
+Same, FF                        +6 to +46 ps    -2 to +38 ps
+SRAM pins against the top's,    +20 to +55 ps   +27 to +63 ps
+SS
+Worst setup before repair       -228.4 ps       -517.5 ps
+Worst hold before repair        -110.1 ps       -125.1 ps
+Worst setup after repair        -141.8 ps       -35.3 ps
+Setup TNS after repair          -292 ps         -156 ps
+Worst hold after repair         +1.6 ps         +1.5 ps
+Hold buffers                    9,536           7,780
+Cells, area                     58,405,         56,632,
+                                7,234 um2       7,099 um2
+Stage time (4 threads)          621 s           635 s
+==============================  ==============  ==============
+
+Before repair the cloned gates' enable nets were still unbuffered, which
+gave the worse first figure. The worst path of array_cts_2 after repair
+still ends at a loader gate's enable and starts at the cnt_valid port::
+
+    500.0 1391.1 ^ input external delay
+                 loader_input.head_gate.gate/ENA (ICGx1_ASAP7_75t_R)
+    -121.0       library setup time
+    -35.3        slack (VIOLATED)
+
+The enable of the loader's registers is decoded from cnt_valid within the
+cycle, so the port's 500 ps budget, the gate's 121 ps setup and the gate's
+early clock meet on one path. A register after the port, or an enable that
+the gate takes one cycle later, is an RTL change and was not made.
+
+The hold buffers are mostly on the SRAM inputs (each needs about five for
+the macro's 50 ps hold) and on scan links between gated and free-running
+flops. The SRAM pins are clocked 27 to 63 ps after the mean, because two
+banks share a leaf and each pin adds 25 fF to its leaf. That later clock
+eases their input hold and costs read-path setup.
+
+3. Global Route
+===============
+
+Global routing of array_cts_2 ended without overflow on the first pass::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total         13664231       1315173            9.62%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 854412 um
+
+Setup with parasitics from the route was -106.1 ps (289 endpoints) and
+hold -34.2 ps. The worst path is again the SFU's function select, here in
+SFU 0::
+
+     51   52.7   49.1  148.7 1417.4 v place12778/Y (BUFx10_ASAP7_75t_L)
+      7   12.5  235.3  265.1 1682.5 ^ _63834_/Y (NAND2x1_ASAP7_75t_R)
+      7   11.5   80.9   79.8 1762.4 ^ place10779/Y (BUFx2_ASAP7_75t_L)
+                 ...          2075.2 v sfu0.sfu.s3_coef0[6]$_SDFF_PN0_/D
+
+s2_func[0] drives the coefficient table's select through a BUFx10 with 51
+loads, and a NAND2x1 of the decode then drives seven loads across the
+spread SFU cells (265 ps with a 235 ps slew). Placement estimates had put
+that net at a third of its routed load, so the placement and tree stages
+never saw it. Repair on the route's parasitics resized the decode gates
+and split the buffer tree, and the path left the list within the first
+ten moves (-106.1 to -71.6 ps), with no register, constraint or target
+changed.
+
+The stage first ran its repair inside an incremental route, as the tile's
+stage does. That setup pass had not finished its first report after 20
+minutes and was stopped. The stage now repairs on the first route's
+parasitics, legalizes, and routes the whole design again. Its figures are
+given in the following table.
+
+==============================  ==============  ==============
+Quantity                        First route     After repair
+                                                and second route
+==============================  ==============  ==============
+Overflow                        0               0
+Wire length                     854,412 um      866,476 um
+Worst setup, SS                 -106.1 ps       -18.0 ps
+Setup TNS                       -4,195 ps       -151 ps
+Worst hold, FF                  -34.2 ps        -24.8 ps
+Cells, area                     56,632,         57,349,
+                                7,099 um2       7,166 um2
+==============================  ==============  ==============
+
+Setup reached +3.9 ps on the first route's parasitics (1,048 cells
+resized, 55 buffers, 5 gates cloned) and hold took 259 buffers. The second
+route moved the figures to the last column. The worst setup path is the
+loader gate's enable from cnt_valid again (-18.0 ps), followed by crossbar
+queue heads into SRAM inputs (-17.9 ps), whose hold buffers lengthen them.
+The worst hold paths run from the spine ports of tile 1 into the tile
+(-24.8 ps). Tile 1 is among the tiles whose registers sit 33 ps before the
+top's at SS, and with the placed views the tile's earliest registers are
+taken at its pin (min arc 0 ps). The stage took 1,732 s.
+
+The fullest spine bins (87.7% of capacity) lie over the SRAM columns at
+x = 296 and 325 um, as in the placement runs, and no layer overflows. The
+map is build/array_be/reports/groute_congestion.png.
+
+4. Detailed Route
+=================
+
+route-array routes groute.odb on four threads (ARRAY_ROUTE_THREADS, fixed
+in array.mk because the router's result depends on the count), places
+plain fill, connects the supplies, and writes final.odb, final.def and
+final.v before extracting final.spef with the platform's rules. The SPEF is
+read once for each corner for the stage's reports.
+
+The first detailed route of groute.odb had not finished when this record
+was written. Its first iteration ran at about 10% every 9 minutes, with the
+tile's own route holding eight further threads of the machine, and the
+count of violations grew with it::
+
+    Completing 10% with 1826 violations.
+    elapsed time = 00:06:33, memory = 13092.25 (MB).
+    Completing 60% with 11496 violations.
+    elapsed time = 00:46:40, memory = 15676.37 (MB).
+
+That puts the first iteration alone at about 90 minutes. The tile's router
+also spent over half an hour an iteration at the same adjustment of 0.25,
+and its global route now keeps more of M2 and M3 free (0.55 and 0.40).
+The array's global route still uses 0.25 on every layer, so the same
+change is the first one to try before the next route of the array, with
+eight threads once the tile's route has ended.
+
+5. Hand-off Views and GDS
+=========================
+
+abstract-array writes eca_array.lef and eca_array_ss.lib in one session
+and eca_array_ff.lib in another, each with only its own corner's cells,
+tile view and parasitics loaded. The constraints are a run-time copy of
+the flow SDC without set_driving_cell, so that the clock port's driver is
+not counted into every arc. The derates stay in, so that the SRAM arcs keep
+their 10%.
+
+gds-array streams the routed DEF with KLayout through a run-time .lyt whose
+LEF paths are absolute, and merges the standard cells and the tile's GDS
+(TILE_VIEWS/final.gds). The platform ships fakeram_256x64 as LEF and
+Liberty only, with no layout, so its cell stays empty in the stream
+(GDS_ALLOW_EMPTY) and sign-off reads it as a black box.
+
+Neither stage has run on a routed database yet. abstract.tcl was tried on
+cts.odb with placement parasitics in place of the SPEF (a scratch copy
+under build/array_be/scratch): both sessions ended cleanly, and the views
+held 217 pins, clock tree path arcs on clk (484 to 510 ps at FF) and M9
+supply pins in the LEF.
+
+6. Drop Analysis Sources
+========================
+
+make power-sources-array runs flow/eca_array/bump_sources.tcl on pdn.odb
+and writes signoff/eca_array.power.toml. Each bump pin of the power grid
+stands for a 16 um pad, and the supply enters at every M9 strap of the
+pin's net under the pad, at the pad's centre line and 6 um either side.
+With straps of 2 um at a 10 um pitch each pad covers one strap of its net,
+which gives three points for nearly every bump and 308 for each net (103
+VDD and 103 VSS bumps). The file also carries the SRAM's 5 mW, the
+specification's estimate. It is read by sign-off once
+signoff/eca_array.toml includes it::
+
+    include = ["signoff/eca_array.limits.toml", "signoff/eca_array.power.toml"]
+
+A configuration with that line passed signoff validate. The ir check
+itself was not run.
+
+7. Not Done
+===========
+
+The following was not run or not checked.
+
+- Every run used the placed tile's views. The routed tile's views (about
+  250 ps of insertion at SS against 0 to 122.5 ps here) change the tile
+  alignment, hold at the tile pins and the placement, so the whole chain
+  from place-array on must be run again with TILE_VIEWS=build/eca_tile.
+- The chain stitching stage was not taken, since it was not ready when
+  the tree was built (ARRAY_CTS_FROM=place). The default now starts the
+  tree from stitch.odb.
+- gds-array was not run, because no tile GDS existed. The stream of the
+  SRAM is empty by construction, since the platform has no layout of it.
+- The ECO stage (eco.tcl) was written for the last violations of the
+  routed database and was not run.
+- No sign-off check (timing, layout, drop) was run on these databases.

@@ -28,3 +28,7 @@ tile_place_6,eca_tile,place,81.6,0,10.9,,,4418,ee2c3d6
 tile_stitch_2,eca_tile,stitch,73.2,0,10.8,,,4418,ee2c3d6
 tile_cts_3,eca_tile,cts,39.8,0,5.7,,,4736,ee2c3d6
 tile_groute_3,eca_tile,groute,-1.1,,8.6,0,,4739,ee2c3d6
+array_place_4,eca_array,place,2.0,0,,,,6257,uncommitted 3b8fb3b
+array_cts_1,eca_array,cts,-141.8,-292,1.6,,,7234,uncommitted 3b8fb3b
+array_cts_2,eca_array,cts,-35.3,-156,1.5,,,7099,uncommitted 3b8fb3b
+array_groute_4,eca_array,groute,-18.0,-151,-24.8,0,,7166,uncommitted 3b8fb3b
