@@ -263,6 +263,39 @@ The global route of the new tree (tile_groute_3) added 32 hold buffers and
 ended at -1.1 ps of setup and +8.6 ps of hold on its estimates, with zero
 overflow. Usage of the derated M2 and M3 resources was 66.2% and 51.4%.
 
+The fourth run (tile_route_4) routed the global route of the reordered
+chains (tile_groute_3, section 5) on eight threads. It converged to zero
+violations in seven iterations and 2 h 28 min, as given in the following
+table.
+
+=====================  ==============  ==============
+Iteration              Violations      Time
+=====================  ==============  ==============
+0 (initial)            9,147           26 min
+1                      1,246           42 min
+2                      904             about 35 min
+3                      36              about 20 min
+4 to 5                 5               about 3 min each
+6                      0               about 3 min
+=====================  ==============  ==============
+
+The routed tile had 145,534 um of wire and 314,636 vias. The same script
+then placed fill, and stopped there:
+
+::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+    Error: route.tcl, 39 DPL-0050
+
+The fill list held only the LVT fillers, while the rows also hold RVT and
+SLVT cells, and the script wrote its first database after the fill, so the
+route was lost. The detailed route is now a stage of its own that writes
+route.odb as soon as the router ends, and fill, the final database and
+extraction follow in a final stage (flow/eca_tile/final.tcl) with the
+fillers of all three flavours. The fill was tried on the global-routed
+database first (106,562 fillers placed). The route then started again on
+eleven threads (tile_route_5).
+
 6. GDS and Views
 ================
 
