@@ -221,10 +221,10 @@ count of violations grew with it::
 
     Completing 10% with 1826 violations.
     elapsed time = 00:06:33, memory = 13092.25 (MB).
-    Completing 60% with 11496 violations.
-    elapsed time = 00:46:40, memory = 15676.37 (MB).
+    Completing 70% with 12946 violations.
+    elapsed time = 00:57:05, memory = 15767.65 (MB).
 
-That puts the first iteration alone at about 90 minutes. The tile's router
+That puts the first iteration alone at about 85 minutes. The tile's router
 also spent over half an hour an iteration at the same adjustment of 0.25,
 and its global route now keeps more of M2 and M3 free (0.55 and 0.40).
 The array's global route still uses 0.25 on every layer, so the same

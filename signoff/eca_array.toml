@@ -2,7 +2,7 @@
 # eca_array.toml    Sign-off configuration of the array
 # ============================================================================
 
-include  = "signoff/eca_array.limits.toml"
+include  = ["signoff/eca_array.limits.toml", "signoff/eca_array.power.toml"]
 design   = "design.json"
 patience = 4
 

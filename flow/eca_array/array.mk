@@ -88,17 +88,120 @@ place-array: scan-array
 	  ARRAY_PLACE_DENSITY=$(ARRAY_PLACE_DENSITY) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/place.tcl
 
-groute-array: place-array
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains are stitched in the placed array, before the clock tree. The
+# shift check models each tile by its chain lengths from TILE_CHAINS.
+TILE_CHAINS ?= build/eca_tile/cts_chains.txt
+
+.PHONY: stitch-array scan-check-array
+
+stitch-array: place-array
+	$(STAGE) stitch $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/place.odb $(ARRAY_SDC) $(TILE_LIB) $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/stitch.tcl \
+	  --outputs $(ARRAY_OUT)/stitch.odb $(ARRAY_OUT)/stitch.v $(ARRAY_OUT)/scan_chains.txt -- \
+	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/stitch.tcl
+
+scan-check-array: stitch-array
+	python3 tests/scan_check_array.py --netlist $(ARRAY_OUT)/stitch.v --chains $(ARRAY_OUT)/scan_chains.txt \
+	  --tile-chains $(TILE_CHAINS) --work $(ARRAY_OUT)/scan_check
+
+# ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+
+# The tree starts from the stitched database once the chain stage exists.
+ARRAY_CTS_FROM   ?= $(if $(wildcard $(ARRAY_SCRIPTS)/stitch.tcl),stitch,place)
+TILE_LIB_FF      ?= $(TILE_VIEWS)/eca_tile_ff.lib
+ARRAY_CORNERS     = $(ARRAY_COMMON) flow/eca_tile/corners.tcl
+ARRAY_VIEWS       = ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF) $(ARRAY_LAYERS)
+
+.PHONY: cts-array route-array eco-array gds-array abstract-array power-sources-array
+
+cts-array: $(ARRAY_CTS_FROM)-array
+	$(STAGE) cts $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_CTS_FROM).odb $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) \
+	    $(ARRAY_SCRIPTS)/cts.tcl \
+	  --outputs $(ARRAY_OUT)/cts.odb -- \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ARRAY_CTS_FROM=$(ARRAY_CTS_FROM) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/cts.tcl
+
+groute-array: cts-array
 	$(STAGE) groute $(ARRAY_OUT) \
-	  --inputs $(ARRAY_OUT)/place.odb $(ARRAY_SDC) $(TILE_LIB) $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/groute.tcl \
+	  --inputs $(ARRAY_OUT)/cts.odb $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) $(ARRAY_SCRIPTS)/groute.tcl \
 	  --outputs $(ARRAY_OUT)/groute.odb $(ARRAY_OUT)/reports/groute_congestion.csv -- \
-	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) $(ARRAY_LAYERS) \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/groute.tcl
 	$(STAGE) congestion $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/reports/groute_congestion.csv $(ARRAY_SCRIPTS)/picture.py \
 	  --outputs $(ARRAY_OUT)/reports/groute_congestion.png -- \
 	  python3 $(ARRAY_SCRIPTS)/picture.py --congestion $(ARRAY_OUT)/reports/groute_congestion.csv \
 	  --width 800 $(ARRAY_OUT)/reports/groute_congestion.png
+
+# ----------------------------------------------------------------------------
+# Detailed route and views
+# ----------------------------------------------------------------------------
+
+# The detailed router's result depends on its thread count, so the count is
+# fixed here and not taken from the command line.
+ARRAY_ROUTE_THREADS := 4
+ARRAY_ROUTER         = openroad -threads $(ARRAY_ROUTE_THREADS) -no_init -exit
+
+# The views and GDS are written from final, or from eco once the ECO stage
+# has been run on it.
+ARRAY_FINAL     ?= final
+ARRAY_FINAL_AT   = $(if $(filter eco,$(ARRAY_FINAL)),eco-array,route-array)
+TILE_GDS        ?= $(TILE_VIEWS)/final.gds
+POWER_SOURCES   := signoff/eca_array.power.toml
+
+route-array: groute-array
+	$(STAGE) route $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/groute.odb $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) $(ARRAY_SCRIPTS)/route.tcl \
+	  --outputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.def $(ARRAY_OUT)/final.v $(ARRAY_OUT)/final.spef -- \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/route.tcl
+
+eco-array: route-array
+	$(STAGE) eco $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) \
+	    $(ARRAY_SCRIPTS)/eco.tcl \
+	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/eco.tcl
+
+gds-array: $(ARRAY_FINAL_AT)
+	$(STAGE) gds $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).def $(TILE_LEF) $(TILE_GDS) $(ARRAY_SCRIPTS)/gds.sh \
+	  --outputs $(ARRAY_OUT)/$(ARRAY_FINAL).gds -- \
+	  env ARRAY_OUT=$(ARRAY_OUT) ARRAY_FINAL=$(ARRAY_FINAL) TILE_LEF=$(TILE_LEF) TILE_GDS=$(TILE_GDS) \
+	  $(ARRAY_SCRIPTS)/gds.sh
+
+# One session a corner, so that each view has its own corner's delays.
+abstract-array: $(ARRAY_FINAL_AT)
+	$(STAGE) abstract_ss $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_SDC) $(TILE_LIB) \
+	    $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/abstract.tcl \
+	  --outputs $(ARRAY_OUT)/eca_array.lef $(ARRAY_OUT)/eca_array_ss.lib -- \
+	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=SS TILE_LIB=$(TILE_LIB) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/abstract.tcl
+	$(STAGE) abstract_ff $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_SDC) $(TILE_LIB_FF) \
+	    $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/abstract.tcl \
+	  --outputs $(ARRAY_OUT)/eca_array_ff.lib -- \
+	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=FF TILE_LIB=$(TILE_LIB_FF) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/abstract.tcl
+
+# Sign-off's drop analysis feeds each rail at its bumps, as written here
+# from the power grid.
+power-sources-array: pdn-array
+	$(STAGE) power_sources $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/pdn.odb $(ARRAY_SCRIPTS)/common.tcl $(ARRAY_SCRIPTS)/bump_sources.tcl \
+	  --outputs $(POWER_SOURCES) -- \
+	  env $(ARRAY_BASE) POWER_SOURCES=$(POWER_SOURCES) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/bump_sources.tcl
 
 # The testbench's workload run, traced over its sustained batches
 activity-array:

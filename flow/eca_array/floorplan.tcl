@@ -222,10 +222,12 @@ set channel_west [um [[$west_tile getBBox] xMax]]
 set channel_east [um [[$east_tile getBBox] xMin]]
 
 # Both pins sit between two pairs of M5 supply straps (pitch 2.7 um in
-# pdn.tcl) to keep them clear of the grid.
+# pdn.tcl) to keep them clear of the grid, and the pair is centred in the
+# channel.
 set strap_pitch 2.7
 set strap_gap   1.806
-set clock_x [expr {floor((($channel_west + $channel_east) / 2.0 - $strap_gap) / $strap_pitch + 0.5) * $strap_pitch + $strap_gap}]
+set pair_middle [expr {($channel_west + $channel_east) / 2.0 + $strap_pitch / 2.0}]
+set clock_x [expr {floor(($pair_middle - $strap_gap) / $strap_pitch + 0.5) * $strap_pitch + $strap_gap}]
 set reset_x [expr {$clock_x - $strap_pitch}]
 if {$reset_x < $channel_west + 1.0 || $clock_x > $channel_east - 1.0} {
   error "clk and rst_n do not fit in the channel from $channel_west to $channel_east um"

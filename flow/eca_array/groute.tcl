@@ -1,17 +1,25 @@
 # ============================================================================
-# groute.tcl    Global route of the placed array and congestion map
+# groute.tcl    Array global route, repair and congestion map
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/asap7.tcl
+source $::env(FLOW_DIR)/eca_tile/corners.tcl
 source $::env(FLOW_DIR)/eca_array/common.tcl
 
-read_db $::env(ARRAY_OUT)/place.odb
-read_array_libraries SS
+read_repair_corners
+foreach {corner tile_lib} [list ss $::env(TILE_LIB) ff $::env(TILE_LIB_FF)] {
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $tile_lib
+}
+read_db $::env(ARRAY_OUT)/cts.odb
+set ::clock_tree_built 1
 read_sdc $::env(ARRAY_SDC)
-
 set_layer_parasitics
 set_wire_rc -clock -layer M5
+set_cell_choice
 
+# M1 carries the cell pins and rails, so signals start on M2. M8 and M9
+# carry only the supply.
 set min_layer $::env(ARRAY_MIN_ROUTING_LAYER)
 set max_layer $::env(ARRAY_MAX_ROUTING_LAYER)
 if {$min_layer eq "M1"} {
@@ -27,11 +35,34 @@ file mkdir $reports
 # Route
 # ----------------------------------------------------------------------------
 
-# Congestion is allowed to stand so that its map can be read.
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $reports/groute_congestion.rpt \
-  -guide_file $::env(ARRAY_OUT)/groute.guide
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/groute_setup_before.rpt
 
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The repair runs on the first route's parasitics and the design is then
+# routed again from scratch. With incremental routing the first setup pass
+# had not ended after 20 minutes, against about one move a second here.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/groute_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_guides $::env(ARRAY_OUT)/groute.guide
 write_db $::env(ARRAY_OUT)/groute.odb
 set block [ord::get_db_block]
 
@@ -101,7 +132,20 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 9] {
   puts [format "spine bin at (%.0f, %.0f) um: %.1f %% of capacity" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
 }
 
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -global_routing
+report_cell_mix
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_drv.rpt
