@@ -187,6 +187,21 @@ synth-array:
 	  $(call orfs,$(ARRAY)/synth,eca_array) clean_synth $(CURDIR)/$(ARRAY_NETLIST)
 
 -include flow/eca_array/array.mk
+-include flow/flat_timing.mk
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# Rebuilds both levels to GDS and views, then runs the sign-off command at
+# each level and the project's own checks. Each stage is skipped when its
+# inputs are unchanged.
+.PHONY: signoff
+
+signoff:
+	$(MAKE) gds-tile abstract-tile synth-array
+	$(MAKE) gds-array abstract-array
+	flow/signoff.sh
 
 # ============================================================================
 # Core tile drop with the workload's activity
