@@ -131,7 +131,11 @@ top-level testbench, named by their ``+test`` argument.
      - A project timing run at the 10 ns shift clock with scan_en left free,
        on the flat routed netlist at SS and FF, which fails on any hold
        violation or any scan flop without a clock.
-     - Open. The run is not built yet, because it needs routed netlists.
+     - Open. The run is built (make flat-timing, shift with ``scan_en``
+       free at SS and FF, failing on any hold miss, unclocked register or
+       unconstrained endpoint). On the placed netlists, held shift left
+       1,669 endpoints untimed and the free run timed them all. It waits
+       for the routed netlists of both levels.
    * - DR-12
      - Scores of the next batch could overtake older scores still waiting in
        the gather's queues, because the drained state of a tile was reported

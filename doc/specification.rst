@@ -223,11 +223,24 @@ formed from the batch counter, the queue number (the tile), ``out_slot`` and
 2.8 Loader and Batch Control
 ----------------------------
 
-The counter stream is registered at the west edge. ``cnt_ready`` comes from a
-register, and a skid buffer catches the beat that arrives in the cycle after
-ready falls. The loader parses each header, writes BATCH payloads into the
-loading half, sends CODE payloads to the addressed tile on its cfg\_ port and
-skips other packets by their length. A CODE packet waits after its header until
+The counter stream is registered at the west edge. ``cnt_valid`` and
+``cnt_data`` drive only the input register, whose data flops load every cycle
+without a clock gate, because the port's 500 ps input delay leaves too little
+of the cycle for the enable of a clock gate. A beat accepted at one edge moves
+at the next edge into a buffer of three gated entries, the loader's beat
+register and a two-entry skid, so the loader can take it two edges after it
+is accepted.
+
+``cnt_ready`` comes from a register. It stays high only while the buffer, as
+it will be after the edge, has room for the beat that the edge may accept and
+one more. The stream therefore runs at one beat a cycle while the loader
+takes one a cycle. While the loader waits after a CODE header the limit is
+one beat lower, so at most two payload beats are taken in (Interface
+Datasheet, section 3.3).
+
+The loader parses each header, writes BATCH payloads into the loading half,
+sends CODE payloads to the addressed tile on its cfg\_ port and skips other
+packets by their length. A CODE packet waits after its header until
 every earlier batch has finished evaluation (Interface Datasheet, section 3.3).
 
 Batch control swaps the halves when the loading half holds a complete batch and

@@ -88,6 +88,7 @@ module eca_array #(
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_take;
+  logic         code_wait;
   logic         batch_waiting;
   logic         code_clear;
   logic         batch_loaded;
@@ -108,7 +109,8 @@ module eca_array #(
     .cnt_data   (cnt_data),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
-    .beat_take  (beat_take)
+    .beat_take  (beat_take),
+    .code_wait  (code_wait)
   );
 
   eca_loader #(
@@ -119,6 +121,7 @@ module eca_array #(
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_take     (beat_take),
+    .code_wait     (code_wait),
     .batch_waiting (batch_waiting),
     .code_clear    (code_clear),
     .batch_loaded  (batch_loaded),

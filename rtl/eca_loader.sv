@@ -12,6 +12,7 @@ module eca_loader #(
   input  logic                 beat_valid,
   input  logic [127:0]         beat_data,
   output logic                 beat_take,
+  output logic                 code_wait,
 
   // Batch control
   input  logic                 batch_waiting,
@@ -65,6 +66,11 @@ module eca_loader #(
       default: beat_take = 1'b0;
     endcase
   end
+
+  // The input buffer limits what it takes in behind a CODE header, so it
+  // is told at the edge that the loader starts or keeps waiting.
+  assign code_wait = (state == CODE_WAIT && !code_clear)
+                  || (state == HEADER && beat_take && header_type == TYPE_CODE);
 
   // Packet state
   always_ff @(posedge clk) begin

@@ -15,52 +15,106 @@ module eca_loader_input (
 
   output logic         beat_valid,
   output logic [127:0] beat_data,
-  input  logic         beat_take
+  input  logic         beat_take,
+  input  logic         code_wait
 );
 
-  logic         push;
-  logic         tail_valid;
-  logic         tail_valid_next;
-  logic [127:0] tail_data;
-  logic         head_load;
-  logic         head_clk;
-  logic         tail_clk;
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
 
-  assign push = cnt_valid && cnt_ready;
+  // cnt_valid arrives late in the cycle, so the ports reach only plain flops.
+  // The data register loads every cycle and is qualified by input_valid.
+  logic         input_valid;
+  logic [127:0] input_data;
 
-  // Second entry is the skid that catches the beat accepted while the
-  // registered ready is still high
-  always_comb begin
-    if (beat_take)
-      tail_valid_next = tail_valid && push;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      input_valid <= 1'b0;
     else
-      tail_valid_next = tail_valid || (beat_valid && push);
+      input_valid <= cnt_valid && cnt_ready;
   end
 
-  // Port ready, reset straight from the port
+  always_ff @(posedge clk) begin
+    input_data <= cnt_data;
+  end
+
+  // ==========================================================================
+  // Entry control
+  // ==========================================================================
+
+  // The head is the loader's beat. The two skid entries form a ring behind it
+  // and are written only when the input register cannot move to the head.
+  logic       head_free;
+  logic       head_load;
+  logic       skid_empty;
+  logic       skid_store;
+  logic       skid_pop;
+  logic [1:0] skid_count;
+  logic [1:0] skid_count_next;
+  logic       skid_read;
+  logic       skid_write;
+  logic       beat_valid_next;
+
+  assign head_free  = !beat_valid || beat_take;
+  assign skid_empty = (skid_count == 2'd0);
+  assign head_load  = head_free && (!skid_empty || input_valid);
+  assign skid_pop   = head_free && !skid_empty;
+  assign skid_store = input_valid && !(head_free && skid_empty);
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (skid_store && !skid_pop)
+      skid_count_next = skid_count + 2'd1;
+    else if (skid_pop && !skid_store)
+      skid_count_next = skid_count - 2'd1;
+  end
+
+  assign beat_valid_next = head_load || (beat_valid && !beat_take);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      skid_count <= '0;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
+    end else begin
+      beat_valid <= beat_valid_next;
+      skid_count <= skid_count_next;
+      if (skid_pop)
+        skid_read <= !skid_read;
+      if (skid_store)
+        skid_write <= !skid_write;
+    end
+  end
+
+  // ==========================================================================
+  // Port ready
+  // ==========================================================================
+
+  // Ready is registered, so one more beat can be accepted at the edge after
+  // it falls, and that beat waits a cycle in the input register. Ready stays
+  // high only while the entries held after this edge, the beat this edge may
+  // accept and one more fit in the three entries. Behind a CODE header the
+  // limit is one lower, so at most two payload beats are taken in.
+  logic [2:0] occupancy;
+
+  assign occupancy = 3'(beat_valid_next) + 3'(skid_count_next) + 3'(cnt_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       cnt_ready <= 1'b0;
     else
-      cnt_ready <= ports_open && !tail_valid_next;
+      cnt_ready <= ports_open && (occupancy <= (code_wait ? 3'd1 : 3'd2));
   end
 
-  // Entry state
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      beat_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else begin
-      tail_valid <= tail_valid_next;
-      if (beat_take)
-        beat_valid <= tail_valid || push;
-      else if (push)
-        beat_valid <= 1'b1;
-    end
-  end
+  // ==========================================================================
+  // Entry data
+  // ==========================================================================
 
-  // Entry data, clocked only when written
-  assign head_load = (beat_take || !beat_valid) && (tail_valid || push);
+  logic         head_clk;
+  logic [1:0]   skid_clk;
+  logic [127:0] skid_data [2];
 
   eca_clock_gate head_gate (
     .clk         (clk),
@@ -69,19 +123,21 @@ module eca_loader_input (
     .gated_clk   (head_clk)
   );
 
-  eca_clock_gate tail_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    beat_data <= tail_valid ? tail_data : cnt_data;
+    beat_data <= skid_empty ? input_data : skid_data[skid_read];
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= cnt_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : skid
+    eca_clock_gate gate (
+      .clk         (clk),
+      .enable      (skid_store && skid_write == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[entry])
+    );
+
+    always_ff @(posedge skid_clk[entry]) begin
+      skid_data[entry] <= input_data;
+    end
   end
 
 endmodule
