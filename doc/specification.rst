@@ -536,6 +536,22 @@ Signal pins            219 on M3 along the bottom edge, 0.401 um
                        pitch
 =====================  ==========================================
 
+7.1.1 Outline at RTL Freeze
+---------------------------
+
+The RTL was frozen at commit 270efca. The tile's netlist of that RTL has
+3,979.7 um2 of cells, so the same derivation gives the outlines of the
+following table, which are fixed from then on. The die of the array follows
+from the tile outline, the 10 um channels, the 5 um edge margin and a spine of
+99.63 um.
+
+=========  =====================  =====================
+Level      Die                    Core
+=========  =====================  =====================
+eca_tile   100.818 x 78.300 um    99.738 x 77.220 um
+eca_array  664.956 x 266.490 um   664.956 x 266.490 um
+=========  =====================  =====================
+
 The signal pins are spread along the bottom edge, 1.08 um (two margins) in
 from each corner, in eight groups from west to east: cfg\_, batch\_, ctr_req\_,
 ctr_rsp\_, then ``clk``, ``rst_n`` and the scan pins, then sfu_req\_,

@@ -33,3 +33,6 @@ array_cts_1,eca_array,cts,-141.8,-292,1.6,,,7234,uncommitted 3b8fb3b
 array_cts_2,eca_array,cts,-35.3,-156,1.5,,,7099,uncommitted 3b8fb3b
 array_groute_4,eca_array,groute,-18.0,-151,-24.8,0,,7166,uncommitted 3b8fb3b
 tile_route_4,eca_tile,route,,,,0,0,4739,ee2c3d6
+array_place_5,eca_array,place,1.5,0,,,,6256,1a75453
+array_stitch_2,eca_array,stitch,5.2,0,27.5,,,6276,1a75453
+array_cts_3,eca_array,cts,-6.0,,9.1,,,7186,1a75453
