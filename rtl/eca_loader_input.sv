@@ -135,9 +135,13 @@ module eca_loader_input (
       .gated_clk   (skid_clk[entry])
     );
 
+    logic [127:0] data;
+
     always_ff @(posedge skid_clk[entry]) begin
-      skid_data[entry] <= input_data;
+      data <= input_data;
     end
+
+    assign skid_data[entry] = data;
   end
 
 endmodule
