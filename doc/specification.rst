@@ -539,7 +539,7 @@ Signal pins            219 on M3 along the bottom edge, 0.401 um
 7.1.1 Outline at RTL Freeze
 ---------------------------
 
-The RTL was frozen at commit 270efca. The tile's netlist of that RTL has
+The RTL was frozen at commit fb68cb5. The tile's netlist of that RTL has
 3,979.7 um2 of cells, so the same derivation gives the outlines of the
 following table, which are fixed from then on. The die of the array follows
 from the tile outline, the 10 um channels, the 5 um edge margin and a spine of

@@ -9,7 +9,7 @@ RTL Freeze
 1. Design
 =========
 
-The RTL of both levels is frozen at commit 270efca. The last changes before
+The RTL of both levels is frozen at commit fb68cb5. The last changes before
 it were called for by the back-end runs of this pass:
 
 * The loader gives the microcode bus a register of its own, loaded by CODE
@@ -22,6 +22,14 @@ it were called for by the back-end runs of this pass:
   the enables of those gates in the same cycle and missed setup by 7.5 ps
   after the array's clock tree (array_cts_3) and 18 ps at its global route
   (array_groute_4).
+* Each skid entry of that buffer is held in a register of its own (fb68cb5),
+  because Yosys inferred the two entries as a memory that it left unmapped,
+  and the array's synthesis stopped at its final check:
+
+  ::
+
+      Warning: Cell eca_array.loader_input.skid_data is an unmapped internal cell of type $mem_v2.
+      ERROR: Found 1 problems in 'check -assert'.
 
 2. Outlines
 ===========
@@ -48,7 +56,7 @@ eca_array  664.956 x 266.490 um   664.956 x 266.490 um   array_place_5 floorplan
 =======================
 
 At 270efca the bench passes at both levels (552 cycles a batch on the
-sustained workload), with coverage of 100% of lines and branches in the
+sustained workload, and again at fb68cb5 on the array), with coverage of 100% of lines and branches in the
 tile and 99.7% and 99.5% in the array, and mutants at 100% and 90% (tile)
 and 90% and 95% (array). The four-state reset check passes. Two new mutant
 survivors in the array are listed in the testbench's README, section 8.
