@@ -288,3 +288,44 @@ The following was not run or not checked.
 - The ECO stage (eco.tcl) was written for the last violations of the
   routed database and was not run.
 - No sign-off check (timing, layout, drop) was run on these databases.
+
+8. Second Pass on the Tile's Tree
+=================================
+
+A second pass (ARRAY_OUT=build/array_learn) ran the same stages on the
+array netlist of 1a75453 with three changes: the views of the tile's
+global-routed database with its clock tree (build/tile_views_groute, written
+by a scratch copy of abstract.tcl with placement parasitics, clock tree path
+arcs of 188.2 to 240.6 ps at SS and 111.0 to 143.7 ps at FF), the top's scan
+chains with their 48 lockup latches (array_stitch_2), and the latches moved
+onto their tiles' clock nets by cts.tcl. The floorplan first stopped because
+the pin pair of clk and rst_n, snapped to the M5 strap grid, missed the
+channel by 4 nm; the pair is now centred in the channel.
+
+With the tile's real insertion delay the tile registers came out within
+6.8 ps of the top's before any balancing buffer, so none was added. The
+clock figures after the tree at SS are given in the following table.
+
+============================  ==========================================
+Quantity                      Value
+============================  ==========================================
+Top registers, mean arrival   682.4 ps (407.2 ps at FF)
+Tile pins                     451.7 to 463.8 ps
+Tile registers, middle        -14.3 to -2.2 ps from the top's mean
+SRAM clock pins               +13.0 to +33.7 ps from the top's mean
+Lockup latches moved          48 of 48
+Hold buffers                  4,302
+Setup / hold after repair     -6.0 ps / +9.1 ps
+============================  ==========================================
+
+The setup repair after the tree ended on one path, the clock-gate enable of
+the counter input's head entry:
+
+::
+
+    final |  0 |  370 |  18 |  1 |  16 | +0.0% |  -7.508 | ... | loader_input.head_gate.gate_clone_2/ENA
+
+That path is the reason for the port register stage of the frozen RTL
+(runs/rtl_freeze.rst), so this pass must be run again from synthesis. Its
+global route had zero overflow, and repair on its parasitics took setup
+from -107.2 ps to +9.5 ps but for two endpoints on the same input gates.
