@@ -329,3 +329,13 @@ That path is the reason for the port register stage of the frozen RTL
 (runs/rtl_freeze.rst), so this pass must be run again from synthesis. Its
 global route had zero overflow, and repair on its parasitics took setup
 from -107.2 ps to +9.5 ps but for two endpoints on the same input gates.
+After the second global route (array_groute_5) setup read -27.1 ps (TNS
+-273.2 ps) and hold -1.1 ps. The worst path there runs from a crossbar
+queue's head entry through the arbitration logic into the clock-gate
+enable of another queue's head entry. Its launch flop is clocked through
+its own gate at 756 ps, and three hold buffers (110 ps) sit on its output,
+put there for a hold check against an earlier branch. The clock reaches
+the root after four delay buffers that the tree builder added to balance
+the gated branches, and the leaf level adds more. Fewer gated branches in
+the crossbar queues, or hold repair that leaves setup-critical outputs
+alone, are the changes to judge at the next pass.

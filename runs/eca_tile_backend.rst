@@ -296,6 +296,25 @@ fillers of all three flavours. The fill was tried on the global-routed
 database first (106,562 fillers placed). The route then started again on
 eleven threads (tile_route_5).
 
+The fifth run (tile_route_5) repeated the route on eleven threads and
+followed the same course to zero violations in 2 h 27 min (8,842 s), so the
+extra threads gained nothing. The final stage then placed fill of all three
+flavours, wrote the database, DEF and netlist, and extracted parasitics with
+the platform's rules. Its figures on those parasitics are given in the
+following table.
+
+==============================  ==================
+Quantity                        tile_final_1
+==============================  ==================
+Router violations               0
+Worst setup slack, SS           +26.3 ps
+Worst hold slack, FF            +7.0 ps
+Setup TNS                       0
+Mean clock arrival, SS / FF     234.9 ps / 134.1 ps
+Cell area without fill          4,739 um2 (62%)
+SLVT share                      6.1% of all cells, fill included
+==============================  ==================
+
 6. GDS and Views
 ================
 

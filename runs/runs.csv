@@ -36,3 +36,6 @@ tile_route_4,eca_tile,route,,,,0,0,4739,ee2c3d6
 array_place_5,eca_array,place,1.5,0,,,,6256,1a75453
 array_stitch_2,eca_array,stitch,5.2,0,27.5,,,6276,1a75453
 array_cts_3,eca_array,cts,-6.0,,9.1,,,7186,1a75453
+array_groute_5,eca_array,groute,-27.1,-273.2,-1.1,0,,7288,1a75453
+tile_route_5,eca_tile,route,,,,0,0,4739,ee2c3d6
+tile_final_1,eca_tile,final,26.3,0,7.0,,,4739,ee2c3d6
