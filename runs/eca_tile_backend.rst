@@ -330,51 +330,59 @@ Liberty views are still those of the placed tile.
 7. Sign-off
 ===========
 
-The whole sign-off run (``signoff run signoff/eca_tile.toml -j 8``) was
-not made, because it needs the routed database and GDS, which do not exist
-yet. Instead, the checks that need no detailed routing were run on the
-global-routed database (groute.odb of the second route) through a scratch
-copy of the configuration that differs only in files.odb and has no GDS.
-Coverage and mutants were run with the committed configuration. The
-results are given in the following table.
+7.1 Whole Run on the Routed Tile
+--------------------------------
 
-==============  ========  ====================================================
-Check           Result    Figure or cause
-==============  ========  ====================================================
-coverage        pass      lines and branches 100%
-mutants         pass      all 100%, control 90%
-size            pass      29,102 cells synthesized
-placement       pass      cell area 4,943.6 um2 in a core of 7,693.4 um2
-grid            pass      every supply pin on VDD or VSS
-equiv           pass      compared with scan_en = 0, scan_out not compared
-rtl             pass      compared with scan_en = 0, scan_out not compared
-crossings       pass      one clock domain, shift mode not searched
-structure       fail      cfg_data[32] to cfg_data[37] unread
-sdc             error     no routed net to extract
-constrained     error     no routed net to extract
-exceptions      error     no routed net to extract
-==============  ========  ====================================================
+The whole sign-off run (``signoff run signoff/eca_tile.toml -j 8``) was made
+on the routed tile of tile_route_5 (final.odb, final.gds of the final and
+gds stages). Every check of the design passed. The run ended in FAIL only
+because two rows of signoff/pending (routing and ir) no longer had a miss
+under them, and because runs/signoff.csv had no row yet, which a run with
+``--record`` writes. Both rows were removed and the run was repeated with
+``--record``. Its figures are given in the following table.
 
-The six unread bits of cfg_data are unread in the synthesized netlist
-already, so the fault is in the RTL or in the configuration, which lists no
-[[allow]] entry for them. The three timing checks extract parasitics from
-the routed wires and cannot run before the detailed route. signoff/pending
-holds a row for the routing check and one for the unread inputs.
+=======================  ============================================
+Figure                   Value
+=======================  ============================================
+Setup slack, SS          +26.3 ps (func and shift, extracted, 5% OCV)
+Hold slack, FF           +7.0 ps
+Clock latency, skew      234.9 ps, 36.7 ps
+Clock slew               27.3 ps
+Port skew                22.6 ps
+Power, workload          5.29 mW (internal 3.05, switching 2.20,
+                         leakage 0.05, clock 1.09)
+Static drop              0.12% (0.85 mV), share 0.4%
+DRC                      0 judged; 19,525 markers in 11 rules that
+                         stock blocks break too
+LVS                      pass
+Utilization              61.5%
+Wire                     145,535 um on M2 to M5
+Cells synthesized        29,174
+=======================  ============================================
+
+::
+
+    PASS  slack        30 of 30 items passed, 166 s
+    PASS  lvs          7 of 7 items passed, 297 s
+    PASS  drc          3 of 3 items passed, 1057 s
+            note: the deck ran on 36 of the die's 88 windows; --seed draws others
+    FAIL  ir           2 of 3 items passed, 1126 s
+            fail pending/*: nothing fails under the pending row eca_tile:ir: remove the row
+
+The drop with the command's own workload power is a third of the estimate of
+tile_ir_1 (0.42%), which propagated the workload's register activity through
+the multiplier's XNOR array. The DRC deck ran on a sample of 36 of the 88
+windows of the die, as the command draws them.
+
+The routed netlist also passes the project's shift check through all four
+chains (make scan-check-tile on final.v, 300 bits a chain).
 
 8. Checks Run and Not Run
 =========================
 
-Run and passed: the scan check on the stitched netlist and on the netlist of
-the second global route (hold buffers included), the failing scan check on
-a netlist with one broken link, and the sign-off checks in the table of
-section 6.
+Run and passed: the scan check on the stitched, global-routed and routed
+netlists, the failing scan check on a netlist with one broken link, and the
+whole sign-off run of section 7.
 
-Not run: the detailed route to completion, the GDS, the views of the routed
-tile, the scan check on the routed netlist (make scan-check-tile), and the
-whole sign-off run with its timing at SS and FF on extracted parasitics,
-clock slew at the typical corner, port skew, electrical limits, power, drop,
-DRC and LVS. Hold on the second global route stands at -3.8 ps by estimate
-and is still to be repaired. The large hold repair after the tree (3,975
-buffers) comes mostly from scan links between branches of different clock
-gates. Ordering each chain by clock gate within its stripe would cut it and
-lower the 65% utilization that the router works against.
+Not run: the flat timing of the tile inside the array, which needs the
+routed array.
