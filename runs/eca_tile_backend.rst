@@ -339,7 +339,15 @@ gds stages). Every check of the design passed. The run ended in FAIL only
 because two rows of signoff/pending (routing and ir) no longer had a miss
 under them, and because runs/signoff.csv had no row yet, which a run with
 ``--record`` writes. Both rows were removed and the run was repeated with
-``--record``. Its figures are given in the following table.
+``--record``, which ended in SIGNOFF PASS with 26 checks passed and wrote
+runs/signoff.csv. Its figures are given in the following table.
+
+::
+
+    PASS  routing      6 of 6 items passed, 471 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eca_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 
 =======================  ============================================
 Figure                   Value
