@@ -6,8 +6,8 @@
 # Inputs
 # ----------------------------------------------------------------------------
 
-FLAT_ARRAY_NETLIST ?= build/eca_array/final.v
-FLAT_ARRAY_SPEF    ?= build/eca_array/final.spef
+FLAT_ARRAY_NETLIST ?= build/eca_array/$(ARRAY_FINAL).v
+FLAT_ARRAY_SPEF    ?= build/eca_array/$(ARRAY_FINAL).spef
 FLAT_TILE_NETLIST  ?= build/eca_tile/final.v
 FLAT_TILE_SPEF     ?= build/eca_tile/final.spef
 FLAT_OUT           ?= build/flat_timing

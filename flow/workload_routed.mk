@@ -8,7 +8,7 @@
 
 # The databases and extraction are taken from beside each netlist, so that
 # a netlist from eco is read with its own database and SPEF.
-WORKLOAD_ARRAY_NETLIST ?= build/eca_array/final.v
+WORKLOAD_ARRAY_NETLIST ?= build/eca_array/$(ARRAY_FINAL).v
 WORKLOAD_TILE_NETLIST  ?= build/eca_tile/final.v
 WORKLOAD_ARRAY_ODB     ?= $(basename $(WORKLOAD_ARRAY_NETLIST)).odb
 WORKLOAD_ARRAY_SPEF    ?= $(basename $(WORKLOAD_ARRAY_NETLIST)).spef

@@ -10,10 +10,10 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
-# The routed database is final, or eco once the ECO stage has run on it
-# (-D layout=eco).
+# The routed database is eco, the last ECO round on the routed array, or
+# final, the one before it (-D layout=final).
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/eca_array/synth/1_2_yosys.v"

@@ -22,10 +22,11 @@ set view_sdc $::env(ARRAY_OUT)/abstract_[string tolower $corner].sdc
 set file [open $view_sdc w]
 puts -nonewline $file $sdc_text
 close $file
+# The parasitics go in before the SDC, whose port budgets take the register
+# nearest the mean clock arrival when it is read.
+read_spef $::env(ARRAY_OUT)/$::env(ARRAY_FINAL).spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
-
-read_spef $::env(ARRAY_OUT)/$::env(ARRAY_FINAL).spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -12,8 +12,6 @@ foreach {corner tile_lib} [list ss $::env(TILE_LIB) ff $::env(TILE_LIB_FF)] {
   read_liberty -corner $corner $tile_lib
 }
 read_db $::env(ARRAY_OUT)/route.odb
-set ::clock_tree_built 1
-read_sdc $::env(ARRAY_SDC)
 set_layer_parasitics
 
 set reports $::env(ARRAY_OUT)/reports
@@ -55,6 +53,14 @@ write_spef $::env(ARRAY_OUT)/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ARRAY_OUT)/final.spef
 }
+
+# The SDC is read once the parasitics are in: its port budgets take the
+# register nearest the mean clock arrival at the time it is read, and read
+# before extraction that register came out 35 ps off the routed mean at FF,
+# which turned the port hold report round (score_data outputs shown as
+# misses, the scan_in ports as met, against sign-off).
+set ::clock_tree_built 1
+read_sdc $::env(ARRAY_SDC)
 
 report_cell_mix
 report_design_area

@@ -1,0 +1,177 @@
+# ============================================================================
+# eco_clock.tcl    ECO round 1 on the routed array: clock leaf slew
+# ============================================================================
+#
+# Clock leaves whose sink slew exceeds ECO_CLOCK_SLEW at SS get a second
+# driver. A register leaf is split in two by position, and the group farther
+# from the leaf buffer gets a copy of that buffer, driven from the same parent
+# net, so that its sinks keep their depth in the tree. The lockup latches on
+# a tile clock net, which placement put up to 112 um from the tile clock
+# buffer, get a buffer of their own beside them.
+#
+# The split makes those sinks' clock arrive earlier, by up to 66 ps at FF as
+# this session estimates it with the new nets unextracted. The round is
+# therefore routed and extracted on its own (eco_clock.odb and .spef) before
+# round 2 (eco.tcl) repairs slew, setup and hold on real parasitics.
+
+source $::env(FLOW_DIR)/eca_array/eco_common.tcl
+
+eco_open $::env(ARRAY_OUT)/final.odb $::env(ARRAY_OUT)/final.spef
+set block   [ord::get_db_block]
+set clock_slew_limit [expr {double($::env(ECO_CLOCK_SLEW))}]
+
+set before [eco_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+proc pin_slew_ps {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $iterms]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# Two groups by position: seeded at the two sinks farthest apart, then a few
+# rounds of nearest-centre assignment.
+proc split_two {iterms} {
+  set best -1
+  foreach a $iterms {
+    lassign [iterm_xy $a] ax ay
+    foreach b $iterms {
+      lassign [iterm_xy $b] bx by
+      set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+      if {$d > $best} { set best $d; set seed_a [list $ax $ay]; set seed_b [list $bx $by] }
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set group_a {}
+    set group_b {}
+    foreach iterm $iterms {
+      lassign [iterm_xy $iterm] x y
+      set da [expr {abs($x - [lindex $seed_a 0]) + abs($y - [lindex $seed_a 1])}]
+      set db [expr {abs($x - [lindex $seed_b 0]) + abs($y - [lindex $seed_b 1])}]
+      if {$da <= $db} { lappend group_a $iterm } else { lappend group_b $iterm }
+    }
+    if {![llength $group_a] || ![llength $group_b]} break
+    set seed_a [centroid $group_a]
+    set seed_b [centroid $group_b]
+  }
+  return [list $group_a $group_b]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_new {inst xy} {
+  lassign $xy x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Nets with a register clock pin over the limit, by name.
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[pin_slew_ps $pin] <= $clock_slew_limit} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  dict set slow_nets [[$iterm getNet] getName] 1
+}
+puts "clock nets with a sink over $clock_slew_limit ps at SS: [dict size $slow_nets]"
+
+set latch_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach net_name [lsort [dict keys $slow_nets]] {
+  set net    [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net $net_name has no driving cell"
+  }
+  set driver_inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      if {$iterm ne $driver} { lappend loads $iterm }
+    }
+  }
+  if {[string match tile_clock_buffer_* [$driver_inst getName]]} {
+    # The latches get a buffer beside them; the tile clock pin stays on the
+    # tile clock buffer.
+    set latches {}
+    foreach iterm $loads {
+      if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} { lappend latches $iterm }
+    }
+    if {![llength $latches]} {
+      error "tile clock net $net_name is slow but has no lockup latch"
+    }
+    set name "[$driver_inst getName]_latches"
+    set buffer [odb::dbInst_create $block $latch_buffer_master $name]
+    set out_net [new_clock_net "${net_name}_latches"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    foreach iterm $latches {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    place_new $buffer [centroid $latches]
+    puts [format "  %s: buffer %s for %d latches at %.1f um from the tile clock buffer" $net_name $name \
+      [llength $latches] [um [expr {abs([lindex [centroid $latches] 0] - [lindex [iterm_xy $driver] 0]) \
+                                   + abs([lindex [centroid $latches] 1] - [lindex [iterm_xy $driver] 1])}]]]
+  } else {
+    # A register leaf: split by position, clone the leaf buffer for the group
+    # farther from it.
+    lassign [split_two $loads] group_a group_b
+    if {![llength $group_a] || ![llength $group_b]} {
+      error "clock net $net_name could not be split"
+    }
+    lassign [iterm_xy $driver] dx dy
+    lassign [centroid $group_a] ax ay
+    lassign [centroid $group_b] bx by
+    if {abs($ax - $dx) + abs($ay - $dy) > abs($bx - $dx) + abs($by - $dy)} {
+      lassign [list $group_b $group_a] group_a group_b
+    }
+    set in_net [[lindex [lmap iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+    }] 0] getNet]
+    set name "[$driver_inst getName]_split"
+    set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set out_net [new_clock_net "${net_name}_split"]
+    [$clone findITerm A] connect $in_net
+    [$clone findITerm Y] connect $out_net
+    foreach iterm $group_b {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    place_new $clone [centroid $group_b]
+    puts [format "  %s: %d sinks stay, %d move to %s" $net_name [llength $group_a] [llength $group_b] $name]
+  }
+}
+
+
+eco_finish $before $::env(ARRAY_OUT)/eco_clock_place.odb
