@@ -115,7 +115,7 @@ TILE_LIB_FF      ?= $(TILE_VIEWS)/eca_tile_ff.lib
 ARRAY_CORNERS     = $(ARRAY_COMMON) flow/eca_tile/corners.tcl
 ARRAY_VIEWS       = ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF) $(ARRAY_LAYERS)
 
-.PHONY: cts-array route-array final-array eco-clock-array eco-array gds-array abstract-array power-sources-array picture-route-array
+.PHONY: cts-array route-array final-array eco-array gds-array abstract-array power-sources-array picture-route-array
 
 cts-array: $(ARRAY_CTS_FROM)-array
 	$(STAGE) cts $(ARRAY_OUT) \
@@ -170,40 +170,31 @@ final-array: route-array
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/final.tcl
 
-# The ECO is two rounds of two stages each: the edits, placed and legal,
-# and their detailed route, fill and extraction (eco_route.tcl), so that a
-# change of routing settings keeps the edits. Round 1 (eco_clock) splits
-# slow clock leaves; round 2 (eco) repairs slew, setup and hold on round 1's
-# extracted parasitics, since the split moves clock arrivals.
+# The ECO is two stages: the edits, placed and legal (eco.tcl, with the
+# clock leaf edits of eco_clock.tcl), and the detailed route, fill and
+# extraction (eco_route.tcl), so that a change of routing settings keeps
+# the edits.
 ECO_CLOCK_SLEW            ?= 63
+ECO_CLOCK_WIRE_CAP        ?= 0.18
+ECO_SETUP_MARGIN          ?= 5
 ECO_HOLD_MARGIN           ?= 5
 ECO_TILE_HOLD_UNCERTAINTY ?= 20
-ECO_ROUTE = env $(ARRAY_BASE) $(ARRAY_VIEWS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-            $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/eco_route.tcl
-ECO_EDIT_SCRIPTS = $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF)
+ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_WIRE_CAP=$(ECO_CLOCK_WIRE_CAP) \
+               ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+               ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY)
 
-eco-clock-array: final-array
-	$(STAGE) eco_clock_place $(ARRAY_OUT) \
-	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ECO_EDIT_SCRIPTS) $(ARRAY_SCRIPTS)/eco_clock.tcl \
-	  --outputs $(ARRAY_OUT)/eco_clock_place.odb -- \
-	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco_clock.tcl
-	$(STAGE) eco_clock $(ARRAY_OUT) \
-	  --inputs $(ARRAY_OUT)/eco_clock_place.odb $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) $(ARRAY_SCRIPTS)/eco_route.tcl \
-	  --outputs $(ARRAY_OUT)/eco_clock.odb $(ARRAY_OUT)/eco_clock.spef -- \
-	  env ECO_IN=eco_clock_place ECO_OUT=eco_clock $(ECO_ROUTE)
-
-eco-array: eco-clock-array
+eco-array: final-array
 	$(STAGE) eco_place $(ARRAY_OUT) \
-	  --inputs $(ARRAY_OUT)/eco_clock.odb $(ARRAY_OUT)/eco_clock.spef $(ECO_EDIT_SCRIPTS) $(ARRAY_SCRIPTS)/eco.tcl \
+	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
+	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/eco_clock.tcl $(ARRAY_SCRIPTS)/eco.tcl \
 	  --outputs $(ARRAY_OUT)/eco_place.odb -- \
-	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY) \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) $(ECO_SETTINGS) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco.tcl
 	$(STAGE) eco $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/eco_place.odb $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) $(ARRAY_SCRIPTS)/eco_route.tcl \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
-	  env ECO_IN=eco_place ECO_OUT=eco $(ECO_ROUTE)
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_IN=eco_place ECO_OUT=eco ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/eco_route.tcl
 
 # The chains are simulated in the routed netlist, hold buffers included.
 scan-check-array: $(ARRAY_FINAL_AT)

@@ -1,28 +1,21 @@
 # ============================================================================
-# eco_clock.tcl    ECO round 1 on the routed array: clock leaf slew
+# eco_clock.tcl    Clock leaf edits of the array ECO (sourced by eco.tcl)
 # ============================================================================
 #
-# Clock leaves whose sink slew exceeds ECO_CLOCK_SLEW at SS get a second
+# Clock leaves whose sink slew exceeds clock_slew_limit at SS get a second
 # driver. A register leaf is split in two by position, and the group farther
 # from the leaf buffer gets a copy of that buffer, driven from the same parent
 # net, so that its sinks keep their depth in the tree. The lockup latches on
 # a tile clock net, which placement put up to 112 um from the tile clock
 # buffer, get a buffer of their own beside them.
 #
-# The split makes those sinks' clock arrive earlier, by up to 66 ps at FF as
-# this session estimates it with the new nets unextracted. The round is
-# therefore routed and extracted on its own (eco_clock.odb and .spef) before
-# round 2 (eco.tcl) repairs slew, setup and hold on real parasitics.
-
-source $::env(FLOW_DIR)/eca_array/eco_common.tcl
-
-eco_open $::env(ARRAY_OUT)/final.odb $::env(ARRAY_OUT)/final.spef
-set block   [ord::get_db_block]
-set clock_slew_limit [expr {double($::env(ECO_CLOCK_SLEW))}]
-
-set before [eco_snapshot]
-remove_fillers
-global_route -start_incremental
+# The nets changed here have lost their extracted parasitics. Each gets a
+# wire load from its pins' bounding box at ECO_CLOCK_WIRE_CAP fF/um, so that
+# the repairs after see their sinks' clock arrive about where the routed
+# wire will put it: with no wire at all, the session put the split leaves'
+# sinks up to 66 ps early at FF and found hold misses of -39 ps that the
+# routed split would not have. The changed net names are left in
+# eco_clock_nets.
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -106,6 +99,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock nets with a sink over $clock_slew_limit ps at SS: [dict size $slow_nets]"
 
+set eco_clock_nets {}
 set latch_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach net_name [lsort [dict keys $slow_nets]] {
   set net    [$block findNet $net_name]
@@ -140,6 +134,7 @@ foreach net_name [lsort [dict keys $slow_nets]] {
       $iterm connect $out_net
     }
     place_new $buffer [centroid $latches]
+    lappend eco_clock_nets $net_name [$out_net getName]
     puts [format "  %s: buffer %s for %d latches at %.1f um from the tile clock buffer" $net_name $name \
       [llength $latches] [um [expr {abs([lindex [centroid $latches] 0] - [lindex [iterm_xy $driver] 0]) \
                                    + abs([lindex [centroid $latches] 1] - [lindex [iterm_xy $driver] 1])}]]]
@@ -169,9 +164,26 @@ foreach net_name [lsort [dict keys $slow_nets]] {
       $iterm connect $out_net
     }
     place_new $clone [centroid $group_b]
+    lappend eco_clock_nets $net_name [$out_net getName]
     puts [format "  %s: %d sinks stay, %d move to %s" $net_name [llength $group_a] [llength $group_b] $name]
   }
 }
 
 
-eco_finish $before $::env(ARRAY_OUT)/eco_clock_place.odb
+
+# Wire load of each changed net from the bounding box of its pins.
+set wire_cap [expr {double($::env(ECO_CLOCK_WIRE_CAP))}]
+foreach net_name $eco_clock_nets {
+  set net [$block findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set_load [expr {$wire_cap * $length}] [get_nets $net_name]
+  puts [format "  %s: %.1f um of pin box, %.1f fF of wire" $net_name $length [expr {$wire_cap * $length}]]
+}

@@ -42,9 +42,9 @@ proc eco_snapshot {} {
   return $before
 }
 
-# Legalizes the new and resized cells with every other cell locked, removes
-# the wires of every net on a changed cell and on its neighbours, ends the
-# incremental global route and writes the database.
+# Legalizes the new and resized cells with every other cell locked, ends the
+# incremental global route, removes every signal wire and writes the
+# database.
 proc eco_finish {before out_odb} {
   set block [ord::get_db_block]
 
@@ -64,64 +64,29 @@ proc eco_finish {before out_odb} {
   }
   check_placement -verbose
 
-  # The wires of every net on a new, resized or moved cell are removed, and
-  # those of every cell within a micron of one, so that the router redoes them
-  # whole: a round on array_final_2 stopped in detailed routing on pins of
-  # untouched neighbours that had lost their access points (DRT-1231 on
-  # loader_input.skid registers beside new hold buffers).
-  set touched {}
+  global_route -end_incremental
+
+  # Every signal wire is removed, and the router redoes the whole array from
+  # the global route's guides. With only the touched nets and their
+  # neighbours' nets removed, the router reworked the whole die anyway
+  # (1,171 violations after its first pass for 12 new cells) and stopped
+  # after 35 minutes, in its third pass, with DRT-1231 on a pin 114 um from
+  # any edit (gather.queues[6].queue.head_data[16] SI, run array_eco_1); an
+  # earlier round on array_final_2 had stopped the same way beside new hold
+  # buffers.
+  set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    lappend touched $inst
+    incr touched
   }
-
-  set dbu    [$block getDbUnitsPerMicron]
-  set bucket [expr {2 * $dbu}]
-  set margin $dbu
-  set grid [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
-        dict lappend grid "$x,$y" $inst
-      }
-    }
-  }
-  set reroute [dict create]
-  foreach inst $touched {
-    dict set reroute $inst 1
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
-      for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
-        if {![dict exists $grid "$x,$y"]} continue
-        foreach other [dict get $grid "$x,$y"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1
-              && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-            dict set reroute $other 1
-          }
-        }
-      }
-    }
-  }
-
   set destroyed 0
-  foreach inst [dict keys $reroute] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  puts "cells changed: [llength $touched], cells with rerouted nets: [dict size $reroute], wires removed: $destroyed"
-  global_route -end_incremental
+  puts "cells new, resized or moved: $touched, wires removed: $destroyed"
   global_connect
   check_supply_pins
 
