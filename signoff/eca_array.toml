@@ -10,10 +10,10 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
-# The routed database is eco, the last ECO round on the routed array, or
-# final, the one before it (-D layout=final).
+# The routed database is eco_vt, the ECO's last stage on the routed array,
+# or an earlier one (-D layout=eco or final).
 [vars]
-layout = "eco"
+layout = "eco_vt"
 
 [files]
 synth = "build/eca_array/synth/1_2_yosys.v"

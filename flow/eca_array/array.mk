@@ -115,7 +115,7 @@ TILE_LIB_FF      ?= $(TILE_VIEWS)/eca_tile_ff.lib
 ARRAY_CORNERS     = $(ARRAY_COMMON) flow/eca_tile/corners.tcl
 ARRAY_VIEWS       = ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF) $(ARRAY_LAYERS)
 
-.PHONY: cts-array route-array final-array eco-array gds-array abstract-array power-sources-array picture-route-array
+.PHONY: cts-array route-array final-array eco-array eco-vt-array gds-array abstract-array power-sources-array picture-route-array
 
 cts-array: $(ARRAY_CTS_FROM)-array
 	$(STAGE) cts $(ARRAY_OUT) \
@@ -147,10 +147,10 @@ groute-array: cts-array
 ARRAY_ROUTE_THREADS := 8
 ARRAY_ROUTER         = openroad -threads $(ARRAY_ROUTE_THREADS) -no_init -exit
 
-# The views, GDS and project checks take the database of the last ECO round
-# (eco); ARRAY_FINAL=final takes the routed database before it.
-ARRAY_FINAL     ?= eco
-ARRAY_FINAL_AT   = $(if $(filter eco,$(ARRAY_FINAL)),eco-array,final-array)
+# The views, GDS and project checks take the database after the ECO's Vt
+# swaps (eco_vt); ARRAY_FINAL=eco or final takes an earlier one.
+ARRAY_FINAL     ?= eco_vt
+ARRAY_FINAL_AT   = $(or $(filter eco-array eco-vt-array,$(subst _,-,$(ARRAY_FINAL))-array),final-array)
 TILE_GDS        ?= $(TILE_VIEWS)/final.gds
 POWER_SOURCES   := signoff/eca_array.power.toml
 
@@ -195,6 +195,20 @@ eco-array: final-array
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_IN=eco_place ECO_OUT=eco ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/eco_route.tcl
+
+# Vt swaps on the routed ECO database for the last slew and hold misses,
+# with no change of wire (eco_vt.tcl).
+ECO_VT_HOLD_MARGIN  ?= 2
+ECO_VT_SETUP_MARGIN ?= 10
+
+eco-vt-array: eco-array
+	$(STAGE) eco_vt $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
+	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/eco_vt.tcl \
+	  --outputs $(ARRAY_OUT)/eco_vt.odb $(ARRAY_OUT)/eco_vt.def $(ARRAY_OUT)/eco_vt.v $(ARRAY_OUT)/eco_vt.spef -- \
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
+	    ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco_vt.tcl
 
 # The chains are simulated in the routed netlist, hold buffers included.
 scan-check-array: $(ARRAY_FINAL_AT)
