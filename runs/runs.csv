@@ -65,3 +65,7 @@ array_groute_9,eca_array,groute,-100.2,,-51.0,0,,,3a2aa30
 array_groute_10,eca_array,groute,-20.2,-44.7,5.1,0,,,3a2aa30
 array_route_3,eca_array,route,,,,0,0,,3a2aa30
 array_final_3,eca_array,final,0.0,0,-17.0,,0,7204,3a2aa30
+array_eco_1,eca_array,eco_place,7.3,,5.1,,,,c2aea62
+array_eco_2,eca_array,eco_clock,,,,,,,c2aea62
+array_eco_3,eca_array,eco,11.0,0,-0.3,,0,,bcf4894
+array_eco_vt_1,eca_array,eco_vt,11.0,0,3.1,,0,,79eb7db
