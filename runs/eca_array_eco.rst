@@ -116,12 +116,15 @@ kit's Vt flavours, which share their layout, so that no wire changes: the
 six drivers from R to L, the three launching flops from L to R.
 
 The swap session loads SS and FF together, and after replace_cell its
-setup report read -2809.1 ps, which a session at SS alone on the written
-database does not show (+11.0 ps). The swap's setup guard (at least 10 ps
-through the swapped cell) therefore rests on that two-corner session and
-may have been wrong; the three flops it slowed were checked afterwards at
-SS alone only through the worst path of the whole array. This is listed as
-a weakness of the stage.
+setup report read -2809.1 ps, which a fresh session on the written
+database, with both corners or with SS alone, does not show (+11.0 ps).
+The stage therefore reads the setup slack through each candidate cell
+before any swap and allows a step to a slower flavour only where that slack
+exceeds 10 ps by 30 ps a step; the three flops had 699.1 to 738.3 ps. The
+first version of the stage read the setup after each swap instead; the
+version with the guard read first wrote the same netlist and DEF
+(array_eco_vt_1). Hold is judged in the same session after the swaps, and
+the figures of section 4 come from fresh sessions and from sign-off.
 
 3. Runs
 =======

@@ -200,6 +200,7 @@ eco-array: final-array
 # with no change of wire (eco_vt.tcl).
 ECO_VT_HOLD_MARGIN  ?= 2
 ECO_VT_SETUP_MARGIN ?= 10
+ECO_VT_SETUP_STEP   ?= 30
 
 eco-vt-array: eco-array
 	$(STAGE) eco_vt $(ARRAY_OUT) \
@@ -207,7 +208,7 @@ eco-vt-array: eco-array
 	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/eco_vt.tcl \
 	  --outputs $(ARRAY_OUT)/eco_vt.odb $(ARRAY_OUT)/eco_vt.def $(ARRAY_OUT)/eco_vt.v $(ARRAY_OUT)/eco_vt.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
-	    ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+	    ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_SETUP_STEP=$(ECO_VT_SETUP_STEP) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco_vt.tcl
 
 # The chains are simulated in the routed netlist, hold buffers included.

@@ -12,8 +12,12 @@
 #     repair_design (array_eco_3, worst 366.7 ps),
 #   - on each path that misses hold at FF by less than ECO_VT_HOLD_MARGIN,
 #     the cells go to the next slower flavour (SL to L to R), one at a time
-#     from the launching flop on, while the worst setup slack through the
-#     cell at SS stays at ECO_VT_SETUP_MARGIN or more.
+#     from the launching flop on, where the worst setup slack through the
+#     cell at SS, read before any swap, exceeds ECO_VT_SETUP_MARGIN by
+#     ECO_VT_SETUP_STEP for each step. The setup report of this two-corner
+#     session is not read after a swap: after replace_cell it read
+#     -2809.1 ps, where a fresh session on the written database, with both
+#     corners or with SS alone, reads +11.0 ps (array_eco_vt_1).
 #
 # It writes eco_vt.odb, .def and .v; eco_vt.spef is eco.spef, since every
 # net keeps its wires and its pins.
@@ -26,6 +30,7 @@ set reports $::env(ARRAY_OUT)/reports
 file mkdir $reports
 set hold_margin  [expr {double($::env(ECO_VT_HOLD_MARGIN))}]
 set setup_margin [expr {double($::env(ECO_VT_SETUP_MARGIN))}]
+set setup_step   [expr {double($::env(ECO_VT_SETUP_STEP))}]
 set_cmd_units -time ps -capacitance fF
 
 proc flavour_of {master_name} {
@@ -64,6 +69,29 @@ proc worst_output_setup {inst} {
 }
 
 set log [open $reports/eco_vt.txt w]
+
+# Worst setup slack through each cell on a path within the hold margin, read
+# before any swap.
+set setup_before {}
+set hold_candidates {}
+foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend cells [get_full_name [$pin instance]]
+  }
+  lappend hold_candidates [list [get_full_name [get_property $path_end endpoint]] $cells]
+}
+# A setup query while path ends are held updates the timing under them, so
+# the setup slacks are read once the list is complete.
+foreach item $hold_candidates {
+  foreach cell [lindex $item 1] {
+    dict set setup_before $cell [worst_output_setup [get_cells $cell]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Slew
@@ -113,18 +141,7 @@ proc hold_slack {endpoint} {
   return [get_property $path_end slack]
 }
 
-set todo {}
-foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $hold_margin] {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    lappend cells [get_full_name [$pin instance]]
-  }
-  lappend todo [list [get_full_name [get_property $path_end endpoint]] $cells]
-}
+set todo $hold_candidates
 puts "hold: [llength $todo] endpoints within $hold_margin ps at FF"
 
 set fixed 0
@@ -132,16 +149,16 @@ set left 0
 foreach item $todo {
   lassign $item endpoint cells
   foreach cell $cells {
-    set inst [get_cells $cell]
+    set inst  [get_cells $cell]
+    set steps 0
     while {[hold_slack $endpoint] < $hold_margin} {
+      if {[dict get $setup_before $cell] - ($steps + 1) * $setup_step < $setup_margin} break
       set old [get_property $inst ref_name]
       set new [swap_flavour $inst -1]
       if {$new eq ""} break
-      if {[worst_output_setup $inst] < $setup_margin} {
-        replace_cell $inst $old
-        break
-      }
-      puts $log "hold $endpoint: $cell $old -> $new"
+      incr steps
+      puts $log [format "hold %s: %s %s -> %s (setup through it %.1f ps before)" \
+                   $endpoint $cell $old $new [dict get $setup_before $cell]]
     }
     if {[hold_slack $endpoint] >= $hold_margin} break
   }
