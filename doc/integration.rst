@@ -17,10 +17,11 @@ ports, packet formats and ordering rules are those of the Silkweed-ECA
 Interface Datasheet, and its timing targets those of the Silkweed-ECA
 Specification, section 11.
 
-The block is not signed off (section 10). The array's views are those of
-the routed array array_final_3, built with the flow scripts of commit
-3a2aa30 from the RTL that adds the read and lane registers at the SRAMs, the
-SFU index select register and the lockup latches. The tile's views are those
+The array's views are those of the routed array after its ECO stage,
+array_eco_vt_1: the routed array_final_3 (flow scripts of commit 3a2aa30,
+from the RTL that adds the read and lane registers at the SRAMs, the SFU
+index select register and the lockup latches), repaired by the ECO stage of
+commit 79eb7db (runs/eca_array_eco.rst). The tile's views are those
 of the routed tile tile_final_2, built at commit 0e51f97, since that RTL
 leaves the tile's synthesized netlist unchanged. The figures of section 8
 name the run they come from.
@@ -40,8 +41,9 @@ View       Level    Corner     Generator
 LEF        array    --         flow/eca_array/abstract.tcl (make abstract-array)
 Liberty    array    SS, FF     flow/eca_array/abstract.tcl, one session a corner
 GDS        array    --         flow/eca_array/gds.sh (make gds-array), tile merged
-Netlist    array    --         flow/eca_array/final.tcl (make final-array)
-SPEF       array    SS and FF  flow/eca_array/final.tcl, one extraction
+Netlist    array    --         flow/eca_array/eco_vt.tcl (make eco-vt-array)
+SPEF       array    SS and FF  flow/eca_array/eco_route.tcl (make eco-array),
+                               one extraction, unchanged by eco_vt
 SDC        array    func,      mode constraints in constraints/
                     shift
 Tables     array    --         flow/handoff_tables.tcl (make views)
@@ -186,8 +188,9 @@ y = 133.25 um from the lower left corner in R0), so it spans x = 255.98 to
 275.98 um and y = 123.25 to 143.25 um, in the spine between tiles 2 and 8.
 It holds no cells of the array and no wiring on M1 to M4, while the
 array's signal wires (M5 to M7) and supply straps (M5 to M9) pass over it.
-In the routed array_final_3 the box holds no instance and no wire on M1 to
-M4, and signal wires on M5 and M6.
+In the routed array_final_3 the box held no instance and no wire on M1 to
+M4, and signal wires on M5 and M6; the ECO stage rerouted the array from
+the same guides, and the box was not read again on array_eco_vt_1.
 
 8. Measured Figures
 ===================
@@ -199,7 +202,7 @@ The die size, the signal pins, the bumps and the keep-out (its placement
 blockage and the layers of its routing obstructions) of the routed array
 are read from its database by flow/handoff_tables.tcl and given in the
 following tables, which ``make views`` regenerates with every routed array
-(array_final_3 at present). Pin positions are the pin centres along
+(array_eco_vt_1 at present). Pin positions are the pin centres along
 the edge, and bump positions the centres of the M9 ports, from the lower
 left corner of the die in R0. Pins of one side are interleaved where the
 ranges overlap, and the bumps stand in rows and columns 40 um apart.
@@ -214,7 +217,7 @@ A 16 um pad there reaches 5.5 um past the die, and the east VDD column
 8.2 Clock and Port Arcs
 -----------------------
 
-The clock figures of array_final_3 are given in the following table. The
+The clock figures of array_eco_vt_1 are given in the following table. The
 Liberty's clock tree path arcs on ``clk`` are rise figures. Its earliest
 sinks are the tiles' ``clk`` pins, which the array's timing model counts as
 registers, and each tile clocks its own registers 171.0 to 242.9 ps later
@@ -223,18 +226,22 @@ at SS (103.5 to 141.3 ps at FF), as its own Liberty states.
 ======================================  ===================  ===================  ====================
 Quantity                                SS                   FF                   Source
 ======================================  ===================  ===================  ====================
-Liberty min / max clock tree path       327.3 / 663.0 ps     219.0 / 440.4 ps     array Liberty
-Mean register arrival (port budgets)    595.8 ps             364.5 ps             final stage
-Top flops and SRAMs, 5% OCV             513.7 to 758.2 ps    309.2 to 483.1 ps    array netlist STA
-Whole hierarchy, insertion / skew       365.1 to 758.2 ps /  226.2 to 483.1 ps /  flat timing, func
-                                        393.1 ps             256.9 ps
+Liberty min / max clock tree path       327.1 / 663.6 ps     219.1 / 440.6 ps     array Liberty
+Mean register arrival (port budgets)    596.4 ps             364.8 ps             eco stage
+Top flops and SRAMs, 5% OCV             513.3 to 758.7 ps    308.6 to 483.4 ps    array netlist STA
+Whole hierarchy, insertion / skew       364.9 to 758.7 ps /  226.2 to 483.4 ps /  flat timing, func
+                                        393.9 ps             257.2 ps
 ======================================  ===================  ===================  ====================
 
 The figures of the whole hierarchy count the lockup latches, which are
-clocked at their tile's ``clk`` pin, so its earliest register is a latch
-(tiles[7].scan_lockup[2] at both corners) and its latest is a loader flop.
+clocked from their tile's clock net (six tiles' latches through a buffer of
+their own beside them since the ECO), so its earliest register is a latch
+and its latest is a loader flop (loader.cfg_address[3]). The top's figures
+are the early and late arrivals of the 6,406 flops and 8 SRAM clock pins,
+from a session at each corner alone (build/eco_try/topclk.tcl, not
+committed).
 
-The port arcs of the array's Liberty (array_final_3) are given in the
+The port arcs of the array's Liberty (array_eco_vt_1) are given in the
 following table, as the worst entry of each group, at 5.76 fF for outputs.
 Constraints count from the edge at the ``clk`` pin. A negative setup lets
 the data arrive that long after the edge, and the hold time is the time
@@ -243,16 +250,16 @@ after the edge for which the data must stay.
 ===========  ================  ================  ================  ================
 Group        SS setup / hold   FF setup / hold   SS clock to out   FF clock to out
 ===========  ================  ================  ================  ================
-cnt_valid    -357.1 / 427.8    -246.0 / 281.6    --                --
-cnt_data     -242.5 / 454.1    -210.8 / 295.6    --                --
-score_ready  -81.5 / 354.2     -99.1 / 260.4     --                --
-rst_n        -216.2 / 358.6    -138.2 / 223.4    --                --
-scan_en      2,369.1 / 388.1   1,700.5 / 270.7   --                --
-scan_in      -362.2 / 430.5    -270.9 / 319.0    --                --
-cnt_ready    --                --                808.3             498.0
-score_valid  --                --                788.8             465.6
-score_data   --                --                649.0 to 706.9    389.9 to 416.1
-scan_out     --                --                662.0 to 783.8    414.9 to 479.2
+cnt_valid    -357.4 / 428.3    -244.9 / 280.7    --                --
+cnt_data     -241.7 / 445.5    -210.3 / 285.8    --                --
+score_ready  -81.4 / 368.6     -99.0 / 272.8     --                --
+rst_n        -229.9 / 357.3    -150.3 / 222.4    --                --
+scan_en      2,388.8 / 392.8   1,719.5 / 273.6   --                --
+scan_in      -265.0 / 358.0    -230.1 / 278.8    --                --
+cnt_ready    --                --                811.6             501.2
+score_valid  --                --                802.3             477.5
+score_data   --                --                648.0 to 703.4    389.2 to 414.6
+scan_out     --                --                671.1 to 779.8    424.7 to 476.6
 ===========  ================  ================  ================  ================
 
 All figures are in ps. The hold times of 220 to 460 ps follow from the
@@ -262,7 +269,7 @@ ports near the array's mean register arrival meets them.
 8.3 Scan Chains
 ---------------
 
-The chains of array_final_3 are given in the following table. Every tile
+The chains of array_eco_vt_1 are given in the following table. Every tile
 chain holds 1,549 flops, or 1,550 for tile chain 3 (tile_final_2), and each
 top chain takes 800 or 801 spine flops. The longest chain holds 10,101
 flops, so a complete load or unload takes 10,101 shift cycles. A chain of
@@ -287,18 +294,22 @@ Chain  Row              Tile chain  Tile flops  Spine flops  Length  Inverts
 8.4 Drop and Power
 ------------------
 
-The last measured drops and power are given in the following table. The
-sign-off run of array_final_3 has not yet given its drop and power, so the
-top-level figures are those of array_final_2.
+The drops and power are given in the following table.
 
 =========================  ==========================  ============  ==================
 Quantity                   Measured                    Limit         Run
 =========================  ==========================  ============  ==================
-Static drop, top level     1.01% VDD, 0.97% VSS        2.6% a rail   array_final_2
+Static drop, top level     1.01% VDD, 0.97% VSS        2.6% a rail   array_eco_vt_1
 Static drop, tile          0.12% (0.85 mV)             0.4% a rail   tile_final_2
-Power, sustained workload  141.4 mW (estimate)         none          array_final_2
+Power, sustained workload  141.6 mW (estimate)         none          array_eco_vt_1
+Power, routed workload TT  118.1 mW (estimate)         none          array_eco_vt_1,
+                                                                     make workload-routed
 Power of one tile          5.41 mW                     none          tile_final_2
 =========================  ==========================  ============  ==================
+
+The first power figure is the sign-off command's, the second that of the
+routed netlists' own workload activity; both count the SRAMs from their
+typical-only view.
 
 The drop analysis of the top level feeds each rail at three points under
 each bump, 308 a rail. Of these, 306 lie under the 102 bumps of section 8.1
@@ -316,8 +327,8 @@ Figure                                Resting on
 ====================================  ===============================================
 SRAM access, about 240 ps             typical arcs with a 10% derate at SS and FF
 Array setup and hold on SRAM paths    the same arcs (the worst response path from the
-                                      SRAM outputs has 108.3 ps of setup slack at SS
-                                      in array_final_3)
+                                      SRAM outputs has 184.4 ps of setup slack at SS
+                                      in array_eco_vt_1, flat timing)
 Liberty clock tree paths              the SRAM clock pins among the sinks, whose
                                       capacitance is the typical view's
 Top-level drop, array power           5 mW for each SRAM, the specification's figure
@@ -328,38 +339,17 @@ Top-level drop, array power           5 mW for each SRAM, the specification's fi
 
 The block is signed off only when its sign-off run ends in SIGNOFF PASS,
 and it is not signed off while the sign-off pending list (signoff/pending)
-has rows. The sign-off run of array_final_3 had not ended when these notes
-were written. The rows of the list are given in the following table, with
-the figures of array_final_3 where that run has given them.
-
-===========  ===================================================================
-Row          Item
-===========  ===================================================================
-slack        Setup is met at every corner. Hold -18.9 ps at FF, in func and shift
-             mode, on 33 of 14,925 endpoints, 136.7 ps in all. The worst run
-             from the ``scan_in`` ports into the first tiles' ``scan_in``
-             pins (``scan_in[1]`` into tile 0), and the ``score_data``
-             outputs from the gather_output registers also miss.
-electrical   8 pins over the 320 ps slew limit at SS (worst 386.3 ps), in both
-             modes
-clocks       clock slew of 123.7 ps at TT against 60 ps on 91 spine port clock
-             pins in array_final_2, not yet checked on array_final_3
-record       no recorded sign-off figures for the array yet
-flat_timing  hold -15.3 ps at FF in the flat routed hierarchy, in every mode,
-             worst from tile 0's spine port into the tile (``out_credit``).
-             Further misses of up to 14.4 ps run from ``scan_in`` into tiles
-             0 and 6, between tiles and their spine ports, and in the loader
-             input and the SFU queues. Setup is met (+0.03 ps at SS).
-===========  ===================================================================
-
-The gatesim, equiv, rtl and lvs checks pass on array_final_3, and their rows
-are no longer in the list.
+has rows. The list is empty since the ECO round: the whole sign-off run on
+array_eco_vt_1 found nothing under its slack, clocks and electrical rows
+(runs/eca_array_eco.rst). Two figures are met with almost no margin: the
+worst output slew at SS is 319.8 ps against 320 ps, and the worst hold in
+flat timing of the whole hierarchy at FF is +0.25 ps (tile 3's
+``sfu_req_data[15]`` into its spine port). ``make signoff`` has not been run
+as one command from a clean checkout.
 
 The hand-off has the following open items of its own, which are not rows of
 that list.
 
-* The top-level drop and power of section 8.4 are those of array_final_2
-  until the sign-off run of array_final_3 gives its own.
 * The abstract LEF obstructs M1 to M9 over the whole die, the keep-out
   included, so a tool that places the sensor inside the array needs that
   obstruction cut back on M1 to M4 around the box.

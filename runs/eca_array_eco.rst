@@ -157,3 +157,50 @@ array_eco_vt_1      6 slew and 3 hold Vt swaps: at SS alone setup +11.0 ps
                     and no slew or capacitance violation, at FF alone hold
                     +3.1 ps
 ==================  ==========================================================
+
+4. Results
+==========
+
+The figures of the routed array before and after this round are given in
+the following table. The sign-off figures come from the whole runs on each
+database, the flat figures from make flat-timing.
+
+==================================  =======================  =======================
+Quantity                            array_final_3            array_eco_vt_1
+==================================  =======================  =======================
+Setup, SS (sign-off)                +0.034 ps                +11.0 ps
+Setup, SS (flat hierarchy)          +0.03 ps                 +11.02 ps
+Hold, FF (sign-off)                 -18.9 ps, 33 endpoints   +3.1 ps
+Hold, FF (flat hierarchy)           -15.26 ps                +0.25 ps
+Slew over 320 ps at SS              8 pins, worst 386.3 ps   none, worst 319.8 ps
+Clock slew at TT                    124.0 ps, 59 pins over   53.2 ps, none over
+Port skew at SS                     40.7 ps                  42.2 ps
+Crossbar table, worst entry         +11.9 ps (request,       +16.2 ps (request,
+                                    tile 10)                 tile 10)
+Cell area (sign-off)                7,204.2 um2              7,224.9 um2
+Power (sign-off, TT)                141.62 mW                141.65 mW
+Static drop VDD / VSS               1.01% / 0.97%            1.01% / 0.97%
+Routed workload                     570 cycles, 118.0 mW     570 cycles, 118.1 mW
+Scan chains (shift check)           10,094 to 10,101 flops   10,094 to 10,101 flops
+==================================  =======================  =======================
+
+4.1 Whole Sign-off Runs
+-----------------------
+
+The first whole run on array_eco_vt_1 (``signoff run signoff/eca_array.toml
+-j 5``, commit 9a2fb3a, 02:30 to 03:23) ended as follows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3183 s
+    FAIL  electrical   13 of 14 items passed, 2202 s
+            fail pending/*: nothing fails under the pending row eca_array:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 2204 s
+            fail pending/*: nothing fails under the pending row eca_array:slack: remove the row
+    FAIL  clocks       10 of 11 items passed, 2733 s
+            fail pending/*: nothing fails under the pending row eca_array:clocks: remove the row
+    SIGNOFF FAIL eca_array (not signed off): 27 passed; failed: slack, clocks,
+      electrical; not applicable: frozen, antenna, faults, record
+
+The pending rows were removed (commit 07629e1), and the run with --record
+followed on the same database.
