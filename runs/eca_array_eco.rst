@@ -204,3 +204,51 @@ The first whole run on array_eco_vt_1 (``signoff run signoff/eca_array.toml
 
 The pending rows were removed (commit 07629e1), and the run with --record
 followed on the same database.
+
+The run with --record (``signoff run signoff/eca_array.toml --record -j
+5 --out build/signoff_rec``, commit 07629e1, 03:17 to 04:08) ended as
+follows.
+
+::
+
+    PASS  lvs          7 of 7 items passed, 925 s
+    PASS  mutants      2 of 2 items passed, 1275 s
+    PASS  electrical   13 of 13 items passed, 1754 s
+    PASS  slack        36 of 36 items passed, 1754 s
+    PASS  ir           2 of 2 items passed, 2430 s
+    PASS  clocks       10 of 10 items passed, 2549 s
+    PASS  routing      6 of 6 items passed, 3020 s
+    PASS  drc          3 of 3 items passed, 3212 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: bench_batch_cycles=570 synth_cells=43883 die_area_um2=1.772e+05
+      core_area_um2=1.772e+05 cell_area_um2=7224.9 wire_length_um=7.9577e+05
+      power_mw=141.65 period_ns=1.111 setup_slack_ns=0.011023
+      hold_slack_ns=0.003086 timed_endpoints=29984 exceptions=2
+      excepted_endpoints=0
+    SIGNOFF PASS eca_array: 30 passed; not applicable: frozen, antenna,
+      faults, record
+
+The other 21 checks (lock, rebuilt, size, structure, design, equiv, bench,
+coverage, gatesim, placement, rtl, grid, crossings, macros, corners,
+parasitics, power, exceptions, constrained, sdc, goals) passed as well.
+The project's checks on the same database passed: make flat-timing (setup
++11.02 ps, hold +0.25 ps, crossbar table all positive), make
+scan-check-array (eight chains, 300 bits each), make workload-routed (570
+cycles a batch, 118.1 mW at TT), make latency-check and make
+check-floorplan.
+
+5. Margins and Weaknesses
+=========================
+
+* The worst output slew at SS, 319.8 ps at place12221/Y against 320 ps,
+  and the worst flat hold at FF, +0.25 ps from tile 3's
+  control.sfu_req_data[15] into its spine port, pass with almost no margin.
+* The hold repair margin at the tile pins (20 ps uncertainty in the ECO
+  session) rests on one measured difference between flat timing and the
+  tile's Liberty view (9.1 ps at tile 0's out_credit).
+* The clock split made the split leaves' sinks earlier; the tree was not
+  balanced again, and the repairs after the split absorbed the skew it made.
+* The ECO stage removes and redoes every signal wire (50 minutes), since
+  the incremental route stopped on DRT-1231; any later ECO costs the same.
+* ``make signoff`` has not been run as one command from a clean checkout.
