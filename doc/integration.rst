@@ -124,9 +124,10 @@ spine's own flops to ``scan_out[4r+j]`` on the east edge. The tiles, their
 chains and the 48 lockup latches (DLLx1_ASAP7_75t_R in the RTL, open while
 the clock is low) are linked in the RTL, and the spine's flops are stitched
 between the last latch of each chain and its ``scan_out`` port at layout.
-Each latch is clocked from the net of its tile's ``clk`` pin and holds the
-shifted bit until the falling edge, so the links between tiles need no hold
-margin. A latch adds no shift cycle, so the length of a chain is its count
+Each latch is clocked from the net of its tile's ``clk`` pin (for tiles
+3, 4, 5, 9, 10 and 11 through a BUFx4f beside the latches, added by the
+ECO stage for clock slew) and holds the shifted bit until the falling edge,
+so the links between tiles need no hold margin. A latch adds no shift cycle, so the length of a chain is its count
 of flops (section 8.3).
 
 Every scan flop shifts through its inverting output, so a chain of odd
