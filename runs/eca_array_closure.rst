@@ -253,3 +253,7 @@ the ECO stage (flow/eca_array/eco.tcl).
 
 Not run in this round: the ECO stage, and ``make signoff`` as one command
 from a clean checkout.
+
+The misses of section 5 were closed in the next round by the ECO stage on
+array_final_3 (runs/eca_array_eco.rst), whose whole and release sign-off
+runs end in SIGNOFF PASS.
