@@ -201,11 +201,18 @@ synth-array:
 # inputs are unchanged.
 .PHONY: signoff
 
+# The tile's sign-off run and its checks run beside the array's build, and
+# the array's run beside the checks on the routed array (flow/signoff.sh).
+# The array's netlist needs no tile view, so its synthesis runs beside the
+# tile's build.
 signoff:
-	$(MAKE) gds-tile abstract-tile synth-array
-	$(MAKE) gds-array abstract-array
-	$(MAKE) views
-	flow/signoff.sh
+	rm -rf $(BUILD)/signoff_logs
+	$(MAKE) -j2 gds-tile abstract-tile synth-array
+	flow/signoff.sh tile & tile=$$!; \
+	  $(MAKE) gds-array abstract-array views; built=$$?; \
+	  wait $$tile; test $$built -eq 0
+	flow/signoff.sh array
+	flow/signoff.sh summary
 
 # ============================================================================
 # Core tile drop with the workload's activity
