@@ -69,3 +69,4 @@ array_eco_1,eca_array,eco_place,7.3,,5.1,,,,c2aea62
 array_eco_2,eca_array,eco_clock,,,,,,,c2aea62
 array_eco_3,eca_array,eco,11.0,0,-0.3,,0,,bcf4894
 array_eco_vt_1,eca_array,eco_vt,11.0,0,3.1,,0,,79eb7db
+clean_signoff_1,eca_array,make signoff (clean checkout; 28024 s wall),11.0,0,,,0,,39c9237
