@@ -180,8 +180,10 @@ final-array: route-array
 
 # The ECO is two stages: the edits, placed and legal (eco.tcl, with the
 # clock leaf edits of eco_clock.tcl), and the incremental detailed route of
-# the touched nets, fill and extraction (eco_route.tcl), so that a change
-# of routing settings keeps the edits.
+# the touched nets, fill and extraction (eco_route.sh), so that a change
+# of routing settings keeps the edits. The route holds every other wire
+# as special wiring in a scratch design (eco_hold.py, eco_scratch.tcl) and
+# splices the routed nets back into the edited DEF (def_splice.py).
 ECO_CLOCK_SLEW            ?= 63
 ECO_CLOCK_WIRE_CAP        ?= 0.18
 ECO_SETUP_MARGIN          ?= 5
@@ -191,21 +193,28 @@ ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_WIRE_CAP=$(ECO_CLOCK_W
                ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
                ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY)
 
+# The ECO's route runs alone in make signoff, so it takes most of the
+# machine. Its result, like the detailed route's, depends on the count.
+ECO_ROUTE_THREADS := 14
+
 eco-array: final-array
 	$(STAGE) eco_place $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
 	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/clock_balance.tcl $(ARRAY_SCRIPTS)/eco_clock.tcl \
 	    $(ARRAY_SCRIPTS)/eco.tcl \
-	  --outputs $(ARRAY_OUT)/eco_place.odb $(ARRAY_OUT)/eco_place_nets.txt -- \
+	  --outputs $(ARRAY_OUT)/eco_place.odb $(ARRAY_OUT)/eco_place.def $(ARRAY_OUT)/eco_place_nets.txt \
+	    $(ARRAY_OUT)/eco_place_cells.txt -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) $(ECO_SETTINGS) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco.tcl
 	$(STAGE) eco $(ARRAY_OUT) \
-	  --inputs $(ARRAY_OUT)/eco_place.odb $(ARRAY_OUT)/eco_place_nets.txt $(ARRAY_OUT)/final.def \
-	    $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) $(ARRAY_SCRIPTS)/eco_route.tcl $(ARRAY_SCRIPTS)/wire_changes.py \
+	  --inputs $(ARRAY_OUT)/eco_place.def $(ARRAY_OUT)/eco_place_nets.txt $(ARRAY_OUT)/eco_place_cells.txt \
+	    $(ARRAY_OUT)/final.def $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) \
+	    $(ARRAY_SCRIPTS)/eco_route.sh $(ARRAY_SCRIPTS)/eco_hold.py $(ARRAY_SCRIPTS)/eco_scratch.tcl \
+	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_route.tcl $(ARRAY_SCRIPTS)/wire_changes.py \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
-	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_IN=eco_place ECO_OUT=eco ECO_BASE_DEF=$(ARRAY_OUT)/final.def \
-	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(ARRAY_ROUTER) $(ARRAY_SCRIPTS)/eco_route.tcl
+	  env $(ARRAY_BASE) $(ARRAY_VIEWS) TILE_LEF=$(TILE_LEF) ECO_IN=eco_place ECO_OUT=eco \
+	    ECO_BASE_DEF=$(ARRAY_OUT)/final.def ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(ARRAY_SCRIPTS)/eco_route.sh $(ECO_ROUTE_THREADS)
 
 # Vt swaps on the routed ECO database for the last slew and hold misses,
 # with no change of wire (eco_vt.tcl).

@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Reads the routed, extracted array (final) and writes eco_place.odb with the
-# edits placed and legal; eco_route.tcl routes them. In order:
+# edits placed and legal; eco_route.sh routes them. In order:
 #
 #   - clock leaves over ECO_CLOCK_SLEW at SS get a second driver
 #     (eco_clock.tcl),

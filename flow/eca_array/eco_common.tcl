@@ -4,7 +4,7 @@
 #
 # A round reads a routed, extracted database, edits it, and leaves the
 # edits placed and legal with the wires of every touched net removed, for
-# eco_route.tcl to route.
+# eco_route.sh to route.
 
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/eca_tile/corners.tcl
@@ -45,13 +45,13 @@ proc eco_snapshot {} {
 
 # Legalizes the new and resized cells with every other cell locked, ends the
 # incremental global route, removes the wires of the nets that the edits
-# touched and writes the database with the list of those nets.
+# touched and writes the database and its DEF, with the lists of the
+# touched nets and cells.
 #
-# An earlier version removed every signal wire and routed the array again
-# from its guides (50 minutes), because an incremental route of 12 new
-# cells had stopped on DRT-1231 at an untouched pin 114 um from any edit
-# (array_eco_2). eco_route.tcl now routes the touched nets alone and
-# removes the wire of a net whose pin the router finds without access.
+# The router, given the database with its other wires in place, visits the
+# whole array and stopped on DRT-1231 at untouched pins beside new cells
+# (array_eco_2, array_eco_4), so eco_route.sh routes the touched nets in a
+# scratch design in which every other wire is held as special wiring.
 proc eco_finish {before out_odb} {
   set block [ord::get_db_block]
 
@@ -76,12 +76,12 @@ proc eco_finish {before out_odb} {
   # A new, resized or moved cell takes the wires of every net on its pins.
   # A net that lost a pin to a new buffer is on that buffer's input, so it
   # is among them.
-  set touched_cells 0
+  set touched_cells {}
   set touched_nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr touched_cells
+    lappend touched_cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -95,14 +95,28 @@ proc eco_finish {before out_odb} {
       incr destroyed
     }
   }
-  puts "cells new, resized or moved: $touched_cells, nets touched: [dict size $touched_nets], wires removed: $destroyed"
-  set handle [open [file rootname $out_odb]_nets.txt w]
+
+  # The clock leaf edits remove the wires of the leaves that they split,
+  # whose driver stays where it was, so every signal net without a wire is
+  # listed with the touched nets.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched_nets [$net getName] $net
+  }
+  puts "cells new, resized or moved: [llength $touched_cells], nets touched: [dict size $touched_nets], wires removed: $destroyed"
+  set out [file rootname $out_odb]
+  set handle [open ${out}_nets.txt w]
   puts $handle [join [lsort [dict keys $touched_nets]] "\n"]
+  close $handle
+  set handle [open ${out}_cells.txt w]
+  puts $handle [join [lsort $touched_cells] "\n"]
   close $handle
   global_connect
   check_supply_pins
 
   write_db $out_odb
+  write_def $out.def
 
   puts "after the edits (new and changed nets without parasitics):"
   report_worst_slack -max -digits 1

@@ -1,12 +1,12 @@
 # ============================================================================
-# eco_route.tcl    Incremental detailed route, fill and extraction of an ECO
+# eco_route.tcl    Spliced ECO route: fill, database and extraction
 # ============================================================================
 #
-# Routes ECO_IN.odb (the edits, placed and legal, with the wires of the
-# touched nets removed) and writes ECO_OUT as odb, def, v and spef. The
-# router keeps the wires of every other net unless it must move them to
-# clear a violation. ECO_BASE_DEF is the routed DEF before the edits, and
-# the nets whose wires changed are counted against it.
+# Reads ECO_IN's DEF with the routed nets of the scratch route spliced in
+# (eco_route.sh), so every net that the ECO did not touch or release keeps
+# the wire it had. Writes ECO_OUT as odb, def, v and spef, and counts the
+# nets whose wires changed against ECO_BASE_DEF, the routed DEF before the
+# edits.
 
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/eca_tile/corners.tcl
@@ -18,70 +18,18 @@ foreach {corner tile_lib} [list ss $::env(TILE_LIB) ff $::env(TILE_LIB_FF)] {
   read_liberty -corner $corner $tile_lib
 }
 set out $::env(ARRAY_OUT)/$::env(ECO_OUT)
-read_db $::env(ARRAY_OUT)/$::env(ECO_IN).odb
+read_array_lefs
+read_def $::env(ECO_SCRATCH)_spliced.def
 set_layer_parasitics
+
+# A DEF carries no global connection rules, so the fill cells added below
+# need those of the power grid stage again.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 
 set reports $::env(ARRAY_OUT)/reports
 file mkdir $reports
 
-set min_layer $::env(ARRAY_MIN_ROUTING_LAYER)
-set max_layer $::env(ARRAY_MAX_ROUTING_LAYER)
-if {$min_layer eq "M1"} {
-  set min_layer M2
-}
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-
-# A pin beside a new or moved cell can be left without an access point
-# while its net keeps its old wire, and the router then stops with
-# DRT-1231 (array_eco_4: tiles[9].spine_port.out_end SI, beside a hold
-# buffer, in the third pass after 34 min). The nets on that pin's cell lose
-# their wires and the route is started again, at most four times.
-set block [ord::get_db_block]
-set handle [open $::env(ARRAY_OUT)/$::env(ECO_IN)_nets.txt]
-set rerouted [split [string trim [read $handle]] "\n"]
-close $handle
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -output_drc           $reports/$::env(ECO_OUT)_drc.rpt \
-      -drc_report_iter_step 10 \
-      -droute_end_iter      $::env(ROUTE_ITERATIONS) \
-      -verbose 1
-  } message]
-  if {!$failed} break
-  puts "detailed route attempt $attempt stopped: $message"
-  flush stdout
-
-  # The error carries only its code, so the pin is read from this stage's
-  # log (stage.py writes it under ARRAY_OUT/logs).
-  set log_path $::env(ARRAY_OUT)/logs/$::env(ECO_OUT).log
-  set pin_line ""
-  if {[file exists $log_path]} {
-    set handle [open $log_path]
-    foreach line [split [read $handle] "\n"] {
-      if {[string match "*DRT-1231*does not have access point*" $line]} {
-        set pin_line $line
-      }
-    }
-    close $handle
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $pin_line -> inst_name pin_name]} {
-    error "incremental route of $::env(ECO_OUT) stopped: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "incremental route of $::env(ECO_OUT): no cell $inst_name"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted [$net getName]
-    puts "  wire of [$net getName] removed"
-  }
-}
-puts [format "detailed route: %d attempts, %d s" $attempt [expr {[clock seconds] - $start}]]
 if {![design_is_routed]} {
   error "the array has unrouted nets after $::env(ECO_OUT)"
 }
@@ -102,7 +50,11 @@ write_verilog $out.v
 
 # Nets whose wires differ from the routed DEF before the edits
 set handle [open $out.rerouted.txt w]
-puts $handle [join [lsort -unique $rerouted] "\n"]
+foreach path [list $::env(ARRAY_OUT)/$::env(ECO_IN)_nets.txt $::env(ECO_SCRATCH)_released.txt] {
+  set list [open $path]
+  puts -nonewline $handle [read $list]
+  close $list
+}
 close $handle
 exec python3 $::env(FLOW_DIR)/eca_array/wire_changes.py $::env(ECO_BASE_DEF) $out.def \
   --rerouted $out.rerouted.txt >@ stdout
