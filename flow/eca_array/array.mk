@@ -184,14 +184,18 @@ final-array: route-array
 # of routing settings keeps the edits. The route holds every other wire
 # as special wiring in a scratch design (eco_hold.py, eco_scratch.tcl) and
 # splices the routed nets back into the edited DEF (def_splice.py).
+# The margins leave the hand-off margins of the specification's limits
+# (setup +10 ps at SS, hold +3 ps at FF, slew 304 ps at SS) after the ECO's
+# own route and extraction.
 ECO_CLOCK_SLEW            ?= 63
 ECO_CLOCK_WIRE_CAP        ?= 0.18
-ECO_SETUP_MARGIN          ?= 5
+ECO_SLEW_MARGIN           ?= 5
+ECO_SETUP_MARGIN          ?= 12
 ECO_HOLD_MARGIN           ?= 5
 ECO_TILE_HOLD_UNCERTAINTY ?= 20
 ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_WIRE_CAP=$(ECO_CLOCK_WIRE_CAP) \
-               ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-               ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY)
+               ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+               ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY)
 
 # The ECO's route runs alone in make signoff, so it takes most of the
 # machine. Its result, like the detailed route's, depends on the count.
@@ -218,9 +222,10 @@ eco-array: final-array
 
 # Vt swaps on the routed ECO database for the last slew and hold misses,
 # with no change of wire (eco_vt.tcl).
-ECO_VT_HOLD_MARGIN  ?= 2
+ECO_VT_HOLD_MARGIN  ?= 4
 ECO_VT_SETUP_MARGIN ?= 10
 ECO_VT_SETUP_STEP   ?= 30
+ECO_VT_SLEW_LIMIT   ?= 304
 
 eco-vt-array: eco-array
 	$(STAGE) eco_vt $(ARRAY_OUT) \
@@ -229,6 +234,7 @@ eco-vt-array: eco-array
 	  --outputs $(ARRAY_OUT)/eco_vt.odb $(ARRAY_OUT)/eco_vt.def $(ARRAY_OUT)/eco_vt.v $(ARRAY_OUT)/eco_vt.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
 	    ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_SETUP_STEP=$(ECO_VT_SETUP_STEP) \
+	    ECO_VT_SLEW_LIMIT=$(ECO_VT_SLEW_LIMIT) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/eco_vt.tcl
 
 # The chains are simulated in the routed netlist, hold buffers included.

@@ -7,7 +7,8 @@
 #
 #   - clock leaves over ECO_CLOCK_SLEW at SS get a second driver
 #     (eco_clock.tcl),
-#   - repair_design for the output slew over the limit at SS,
+#   - repair_design for the output slew over the limit at SS, less
+#     ECO_SLEW_MARGIN percent,
 #   - repair_timing -setup for any setup miss within ECO_SETUP_MARGIN,
 #   - repair_timing -hold at FF with ECO_HOLD_MARGIN, and a wider margin at
 #     the tile macro pins: ECO_TILE_HOLD_UNCERTAINTY is the hold uncertainty
@@ -23,6 +24,7 @@ set reports $::env(ARRAY_OUT)/reports
 file mkdir $reports
 set clock_slew_limit [expr {double($::env(ECO_CLOCK_SLEW))}]
 set setup_margin     [expr {double($::env(ECO_SETUP_MARGIN))}]
+set slew_margin      [expr {double($::env(ECO_SLEW_MARGIN))}]
 set hold_margin      [expr {double($::env(ECO_HOLD_MARGIN))}]
 set tile_hold_unc    [expr {double($::env(ECO_TILE_HOLD_UNCERTAINTY))}]
 
@@ -40,7 +42,7 @@ puts "after the clock edits:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $tile_hold_unc [get_pins {tiles[*].tile/clk}]
 repair_timing -hold -hold_margin $hold_margin

@@ -97,6 +97,10 @@ foreach item $hold_candidates {
 # Slew
 # ----------------------------------------------------------------------------
 
+# Drivers are judged against the hand-off limit, 5% under the library's
+# 320 ps, so that the views leave the chip margin on every pin.
+set_max_transition $::env(ECO_VT_SLEW_LIMIT) [current_design]
+
 for {set round 0} {$round < 3} {incr round} {
   set report [file join $reports eco_vt_slew_$round.rpt]
   report_check_types -max_slew -violators > $report
