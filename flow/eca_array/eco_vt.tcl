@@ -6,7 +6,7 @@
 # kit's Vt flavours, whose cells share their layout, so that no wire
 # changes and the extraction stays valid:
 #
-#   - a driver whose output slew exceeds the limit at SS goes to the next
+#   - a driver whose output slew exceeds ECO_VT_SLEW_LIMIT at SS goes to the next
 #     faster flavour (R to L to SL); the long spine nets into the tiles'
 #     cfg_data and ctr_rsp_data pins kept six such pins after the ECO's
 #     repair_design (array_eco_3, worst 366.7 ps),
