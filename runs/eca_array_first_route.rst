@@ -165,10 +165,85 @@ wires of that cell's nets and starts the route again, up to four times.
 That retry was not run. Each retry starts again with the first pass over
 the whole array, so this router cannot route an ECO of this size in under
 20 minutes, and the count of untouched nets whose wires changed
-(wire_changes.py, run at the end of the stage) has no figure yet. The
-approach that the router allows for this is to hold every untouched net
-as special wiring in a scratch database, route the touched nets alone and
-splice their wires back; it is the next step and is not written yet.
+(wire_changes.py, run at the end of the stage) has no figure yet.
+
+The router's own code shows why a pass costs the whole array: in its
+first pass every worker of the die is set up and routed, and later passes
+skip only the workers that hold no violation. Pin access is also derived
+again for every unique instance. DRT-1231 comes from a pin beside a new
+cell whose old wire the router may rip up but whose access points were
+derived with the new neighbour in place.
+
+3.1 Untouched Wires Held as Special Wiring
+------------------------------------------
+
+The ECO's route (eco_route.sh) now holds every wire that the edits did
+not touch. The edit stage writes its DEF and the lists of touched cells
+and nets (every signal net without a wire, which includes the clock
+leaves that the leaf edits split). eco_hold.py reads that DEF in a
+scratch session and turns each untouched net into special wiring, shape
+by shape (segments, vias and the DEF's patch rectangles), so the router
+treats those shapes as fixed and neither routes nor needs access to their
+pins. A held net with a shape on M1 or M2 within 0.1 um of a new,
+resized or moved cell is released instead (its wire removed), since it
+would leave that cell's pins without access. eco_scratch.tcl runs global
+and detailed route on the scratch design, def_splice.py copies the routed
+nets into the edited DEF, and eco_route.tcl reads that DEF, fills,
+writes the database and extracts. wire_changes.py then compares every
+net's route with the routed DEF before the ECO.
+
+Two trials ran on the edits of array_eco_4 (210 cells, 429 touched nets)
+beside a clean-checkout build, with a load of 17 to 19 on 15 cores, so
+their times are upper bounds. Releasing nets over M1 to M3 gave 1,027
+nets to route and a first pass of 9 min 53 s with 2,421 violations; it
+was stopped in the second pass. Releasing over M1 and M2 only
+(array_eco_5, 797 nets) routed to 0 violations:
+
+::
+
+    nets to route: 797
+    global route: 3 s
+    [INFO DRT-0081]   Complete 634 unique inst patterns.                 (pin access 1 min 20 s)
+    [INFO DRT-0199]   Number of violations = 1573.                       (pass 0, 8 min 03 s)
+    [INFO DRT-0199]   Number of violations = 208.                        (pass 1, 8 min 28 s)
+    [INFO DRT-0199]   Number of violations = 83.                         (pass 2, 33 s)
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    detailed route: 1202 s
+    wire comparison: 59504 nets before, 59704 after, 202 new, 2 removed
+      nets whose wires the ECO removed: 796
+      other routed nets: 58908, wires unchanged: 58907, changed: 1
+        changed: clknet_leaf_115_clock_spine14136_regs
+
+The one changed net is the clock leaf that the edits split: the leaf
+edits had removed its wire, but its driver had not moved, so it was not
+listed as touched and the scratch route routed it as a net without a
+wire. The edit stage now lists every signal net without a wire.
+
+array_eco_6 ran the whole ECO with the new lists and the hand-off margins
+(section 6) on array_final_4 at six threads, beside the same build: 223
+cells and 459 nets touched, 403 nets released, 862 routed to 0
+violations in 1,533 s of detailed route, 28 min 42 s for the route stage
+in all (peak 14.5 GB), and every one of the 58,842 untouched nets kept
+its wire:
+
+::
+
+    eco_hold: 459 touched nets, 223 touched cells, 58842 nets held as special wiring, 403 released over touched cells (24 s)
+    [INFO DRT-0199]   Number of violations = 2215.                       (pass 0, 10 min 51 s)
+    def_splice: 862 routed nets spliced into 59706 nets of eco_place.def
+    wire comparison: 59504 nets before, 59704 after, 202 new, 2 removed
+      nets whose wires the ECO removed: 862
+      other routed nets: 58842, wires unchanged: 58842, changed: 0
+
+The router still sets up every worker of the die in its first two passes,
+which are most of the time; they took 50 min and 49 min of processor
+time. The flow gives the ECO's route 14 threads, since it runs alone in
+make signoff. Whether it stays under 20 minutes there is decided by the
+clean-checkout run. The held shapes copy the wires exactly, but the
+clock nets' non-default spacing is not carried onto them, and the
+spliced database has not yet been through the sign-off DRC.
 
 4. Runs
 =======
