@@ -240,10 +240,69 @@ its wire:
 The router still sets up every worker of the die in its first two passes,
 which are most of the time; they took 50 min and 49 min of processor
 time. The flow gives the ECO's route 14 threads, since it runs alone in
-make signoff. Whether it stays under 20 minutes there is decided by the
-clean-checkout run. The held shapes copy the wires exactly, but the
-clock nets' non-default spacing is not carried onto them, and the
-spliced database has not yet been through the sign-off DRC.
+make signoff.
+
+The sign-off command's placement, grid, IR-drop and parasitics checks
+passed on array_eco_6 after its Vt swaps (``--only
+ir,routing,placement,grid,parasitics``), so a database read back from the
+spliced DEF serves them. Its routing check failed:
+
+::
+
+    FAIL  routing      5 of 8 items passed, 2731 s
+            fail rules/Corner_Spacing/M2: 61 in .../routing/violations.txt: _00968_ and net10030 at 162.601 149.679 um, ...
+            fail rules/Corner_Spacing/M3: 128 in .../routing/violations.txt: _00882_ and sfu1.sfu.fixed[18] at 493.983 120.858 um, ...
+            fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: _06649_ and net11519 at 469.788 128.772 um, ...
+
+Each of the 191 pairs joins a routed net and a held one, at line ends on
+neighbouring tracks less than the 20 nm of the convex corner spacing
+apart. The router keeps its other rules against the held special wiring
+but did not see these. The router's own checker (drt::check_drc) on the
+spliced DEF, with every wire regular again, finds them (255 s, 19.5 GB):
+
+::
+
+    router check: 851 markers, 207 with a routed net, 281 nets to route again
+      Metal Spacing: 3
+      Lef58EolKeepOut: 12
+      Corner Spacing: 191
+      Lef58SpacingEndOfLine: 1
+
+The other 644 markers name held nets only. The sign-off command's routing
+check, which runs the same checker strip by strip, listed none of them,
+and it passed the routed array before any ECO (array_final_5); they were
+not examined further.
+
+Three remedies were tried, each with the router's checker after the
+splice:
+
+============================================  ==================================
+Remedy                                        Result
+============================================  ==================================
+Route the 281 nets of those markers again,    router 0 violations, 1,073 s;
+all other wires held (array_eco_6 edits)      checker 293 markers with a routed
+                                              net (272 corner spacing): worse
+Keep every held net within 50 nm of the       17,891 of 59,706 nets regular,
+guides of the nets to route as regular        7,270 violations after the first
+wiring, from the first round                  pass; stopped
+The same for a second round only, on the      97 nets to route, 7,437 regular
+clean-checkout run's ECO (66 markers, 97      neighbours; router stalled at
+nets)                                         1,204 violations for five passes;
+                                              stopped
+============================================  ==================================
+
+The router's source suggests why, though it was read and not traced: its
+convex corner check needs the other shape's corner to be a polygon corner
+of that net (hasPolyCornerAt), and the held shapes enter each routing
+worker as fixed shapes.
+A mix of regular and special wiring of the same nets also gave the
+router violations that it could not clear. The ECO route therefore keeps
+one round (eco_route.sh), and eco_check.tcl runs the router's checker on
+the splice and reports every violation that names a routed net, with the
+nets it names; the stage goes on, and the sign-off command's drc and
+routing checks fail on them. This miss stays open after these three
+attempts, with 58 corner-spacing pairs (43 DRC errors) on the
+clean-checkout run as its best figure.
 
 4. Runs
 =======
@@ -363,16 +422,95 @@ array_groute_14   global route of array_cts_7 with hold repaired to 10 ps
 The global route stage now has the setup repair of array_groute_14. The
 two changes have not yet run together, and neither has been routed.
 
+6. Hand-off Margins and the Clean-Checkout Run
+==============================================
+
+The ECO now repairs toward the hand-off margins (setup +10 ps at SS,
+hold +3 ps at FF, slew 5% under the limit) rather than to the limits:
+repair_design with a 5% slew margin, setup repair to +12 ps, and Vt swaps
+for hold to +4 ps and for slew against 304 ps (array.mk, ECO settings).
+
+``make signoff`` ran once from a clean clone of commit 3ec0e7e, with an
+empty build folder and HOME, on this machine (04:02 to 07:57). It ended
+with exit 2 in 14,098 s (3 h 55 min, largest process 20.7 GB), with SIGNOFF
+PASS at eca_tile (28 checks) and SIGNOFF FAIL at eca_array. A first clone of
+a524be4 had been stopped after the array's tree stage, to take the new ECO
+route. The stage times are given in the following table, beside release
+1.1's clean-checkout run (clone of 39c9237), which ran on another
+machine, so the two columns are not a like-for-like comparison.
+
+============================  ================  =================
+Stage                         this run          1.1, 39c9237
+============================  ================  =================
+Tile, build to views          3,385 s           1 h 36 min
+Tile detailed route           2,892 s           5,042 s
+Array global route            3,787 s           2,109 s
+Array detailed route          3,119 s           6,123 s
+Array ECO, route              732 s             6,053 s
+Array sign-off run            56 min            about 81 min
+Whole run                     14,098 s          28,024 s
+Largest process               20.7 GB           20.1 GB
+============================  ================  =================
+
+The first detailed route met timing within a few picoseconds
+(array_final_6: setup -3.6 ps at one endpoint, hold -16.3 ps into the
+loader's skid registers, no slew pin over 320 ps, 0 router violations).
+The ECO touched 163 cells and 319 nets, released 297 nets over them, and
+routed 616 nets in 562 s; every one of the 60,854 other routed nets kept
+its wire. The array's sign-off run read setup +13.36 ps at SS and hold
++4.13 ps at FF, and passed the clock, slew, IR-drop, LVS, power and
+equivalence checks. It failed as follows.
+
+::
+
+    FAIL  rebuilt      3 of 4 items passed, 0 s
+            fail pending/*: nothing fails under the pending row eca_array:rebuilt: remove the row
+    FAIL  electrical   13 of 14 items passed, 1900 s
+            fail pending/*: nothing fails under the pending row eca_array:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 1901 s
+            fail pending/*: nothing fails under the pending row eca_array:slack: remove the row
+    FAIL  clocks       10 of 11 items passed, 2282 s
+            fail pending/*: nothing fails under the pending row eca_array:clocks: remove the row
+    FAIL  drc          3 of 5 items passed, 2307 s
+            fail rule/M2.S.6: 17 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+            fail rule/M3.S.6: 26 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+    FAIL  routing      5 of 7 items passed, 3525 s
+            fail rules/Corner_Spacing/M2: 21 in build/signoff/eca_array/routing/violations.txt ...
+            fail rules/Corner_Spacing/M3: 37 in build/signoff/eca_array/routing/violations.txt ...
+            fail cell_area_um2: 7600.1, recorded as 7224.9 (within 144) [open: ...]
+            fail core_area_um2: 66250, recorded as 1.772e+05 (within 3.54e+03) [open: ...]
+            fail wire_length_um: 8.2166e+05, recorded as 7.9577e+05 (within 1.59e+04) [open: ...]
+    figures: ... cell_area_um2=7600.1 wire_length_um=8.2166e+05 power_mw=143.01 period_ns=1.111
+      setup_slack_ns=0.013357 hold_slack_ns=0.004132 ...
+    SIGNOFF FAIL eca_array (not signed off): 23 passed; failed: routing, drc, slack, clocks,
+      electrical, rebuilt; open: record; not applicable: lock, frozen, antenna, faults
+
+Four of the failures are pending rows with nothing left under them; they
+are removed. The corner-spacing errors are those of section 3.1: the ECO
+route of this commit had one round. The record check compares with
+release 1.1's figures until a recorded run; its core area read 66,250 um2
+because a block read from a DEF takes the rows' extent as its core, and
+eco_route.tcl now sets the floorplan's core (the die) again. Flat timing
+of the routed hierarchy read setup +13.36 ps at SS and hold -0.37 ps at FF
+on one path, tile 3's ctr_req_thread[2] into its spine port register,
+where the array's own run read +4.13 ps; the ECO's hold repair now gives
+the spine port registers the tile pins' extra hold uncertainty. The
+crossbar table was positive at every position (worst request +39.12 ps,
+tile 6), and the routed workload, the scan chains, the four-state reset
+check, the latency bounds and the floorplan check passed.
+
+The views in the clone were overwritten by make views before the sign-off
+run compared them, so the rebuilt check could not find the difference
+that git shows (views/eca_array.lef and both Liberty files changed). That
+order hides a changed view from a clean-checkout run, and it is open.
+
 Not yet done, in order:
 
-1. The tree stage with the moved leaf buffers and global route with the
-   second setup repair, together, then a new first route, judged by the
-   sign-off command.
-2. The ECO for the residue above, with the touched nets routed alone as
-   special-wire-held routing, and the count of untouched nets whose wires
-   changed.
-3. Hold at FF into the loader's skid registers before detailed route:
-   balance the gated branches at FF as well, or repair them with more
-   margin at global route.
-4. ``make signoff`` from a clean checkout on the new flow, with its stage
-   times and peak memory beside release 1.1's, and release 1.2.
+1. The corner spacing of the ECO's routed nets against held wires. Left
+   to try: a fall-back to the full re-route of release 1.1 when the
+   router's check finds violations (about 50 min), or a patch of the
+   line ends that the checker names.
+2. The spine port hold margin through a whole run.
+3. A recorded run (--record) of that database, with its views committed.
+4. ``make signoff`` from a clean checkout of that commit, then release
+   1.2.

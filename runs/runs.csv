@@ -84,5 +84,10 @@ array_final_5,eca_array,final,-27.8,-90.7,-24.8,,0,,5aece22
 array_signoff_final_5,eca_array,signoff,-27.8,-90.7,-24.8,,0,7561,5aece22
 array_cts_8,eca_array,cts,10.1,0,7.1,,,,c53e8cc
 array_groute_14,eca_array,groute,-19.2,-19.2,4.9,0,,,uncommitted
-array_eco_5,eca_array,eco,,,,,0,,95f612a
-array_eco_6,eca_array,eco,8.3,0.0,-13.3,,0,,7f42941
+array_eco_5,eca_array,eco,,,,,,,95f612a
+array_eco_6,eca_array,eco,8.3,0.0,-13.3,,191,,7f42941
+array_groute_15,eca_array,groute,5.1,0.0,3.7,0,,,3ec0e7e
+array_route_6,eca_array,route,,,,0,0,,3ec0e7e
+array_final_6,eca_array,final,-3.6,-3.6,-16.3,,0,,3ec0e7e
+array_eco_7,eca_array,eco,13.4,0.0,-2.2,,58,,3ec0e7e
+array_signoff_clean_1,eca_array,signoff,13.4,0.0,4.1,,43,7600,3ec0e7e

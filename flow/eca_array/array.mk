@@ -193,9 +193,11 @@ ECO_SLEW_MARGIN           ?= 5
 ECO_SETUP_MARGIN          ?= 12
 ECO_HOLD_MARGIN           ?= 5
 ECO_TILE_HOLD_UNCERTAINTY ?= 20
+ECO_SPINE_PORT_HOLD_UNCERTAINTY ?= 14
 ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_WIRE_CAP=$(ECO_CLOCK_WIRE_CAP) \
                ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-               ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY)
+               ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TILE_HOLD_UNCERTAINTY=$(ECO_TILE_HOLD_UNCERTAINTY) \
+               ECO_SPINE_PORT_HOLD_UNCERTAINTY=$(ECO_SPINE_PORT_HOLD_UNCERTAINTY)
 
 # The ECO's route runs alone in make signoff, so it takes most of the
 # machine. Its result, like the detailed route's, depends on the count.
@@ -214,7 +216,8 @@ eco-array: final-array
 	  --inputs $(ARRAY_OUT)/eco_place.def $(ARRAY_OUT)/eco_place_nets.txt $(ARRAY_OUT)/eco_place_cells.txt \
 	    $(ARRAY_OUT)/final.def $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) \
 	    $(ARRAY_SCRIPTS)/eco_route.sh $(ARRAY_SCRIPTS)/eco_hold.py $(ARRAY_SCRIPTS)/eco_scratch.tcl \
-	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_route.tcl $(ARRAY_SCRIPTS)/wire_changes.py \
+	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_check.tcl $(ARRAY_SCRIPTS)/eco_route.tcl \
+	    $(ARRAY_SCRIPTS)/wire_changes.py \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) TILE_LEF=$(TILE_LEF) ECO_IN=eco_place ECO_OUT=eco \
 	    ECO_BASE_DEF=$(ARRAY_OUT)/final.def ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("base", help="DEF whose nets are kept")
     parser.add_argument("routed", help="scratch DEF whose regular nets replace those of the base")
     parser.add_argument("out")
+    parser.add_argument("--nets", help="file for the names of the spliced nets, one a line")
     args = parser.parse_args()
 
     head, base, order, tail = net_entries(args.base)
@@ -68,6 +69,9 @@ def main():
         for name in order:
             handle.writelines(routed[name] if name in routed else base[name])
         handle.writelines(tail)
+    if args.nets:
+        with open(args.nets, "w") as handle:
+            handle.write("".join(name + "\n" for name in routed_order))
     print(f"def_splice: {len(routed_order)} routed nets spliced into {len(order)} nets of {args.base}")
 
 

@@ -15,6 +15,11 @@
 #     at the tile clock pins in this session instead of the SDC's 8 ps,
 #     because flat timing of the routed hierarchy read tile 0's out_credit
 #     pin 9.1 ps worse than the tile's Liberty view did (array_final_3).
+#     The spine port registers, which capture the tile outputs, get
+#     ECO_SPINE_PORT_HOLD_UNCERTAINTY, since flat timing read tile 3's
+#     ctr_req_thread[2] into its port register at -0.37 ps where the
+#     array's own timing read +4.13 ps. At 20 ps on these 1,406 registers
+#     the ECO grew from 163 to 890 cells.
 
 source $::env(FLOW_DIR)/eca_array/eco_common.tcl
 
@@ -27,6 +32,7 @@ set setup_margin     [expr {double($::env(ECO_SETUP_MARGIN))}]
 set slew_margin      [expr {double($::env(ECO_SLEW_MARGIN))}]
 set hold_margin      [expr {double($::env(ECO_HOLD_MARGIN))}]
 set tile_hold_unc    [expr {double($::env(ECO_TILE_HOLD_UNCERTAINTY))}]
+set spine_port_hold_unc [expr {double($::env(ECO_SPINE_PORT_HOLD_UNCERTAINTY))}]
 
 puts "before the ECO:"
 report_worst_slack -max -digits 1
@@ -44,8 +50,15 @@ report_worst_slack -min -digits 1
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-set_clock_uncertainty -hold $tile_hold_unc [get_pins {tiles[*].tile/clk}]
+set tile_clocks [get_pins {tiles[*].tile/clk}]
+set spine_port_clocks [get_pins {tiles[*].spine_port.*/CLK}]
+if {[llength $spine_port_clocks] == 0} {
+  error "no spine port registers found"
+}
+set_clock_uncertainty -hold $tile_hold_unc $tile_clocks
+set_clock_uncertainty -hold $spine_port_hold_unc $spine_port_clocks
 repair_timing -hold -hold_margin $hold_margin
-set_clock_uncertainty -hold 8 [get_pins {tiles[*].tile/clk}]
+set_clock_uncertainty -hold 8 $tile_clocks
+set_clock_uncertainty -hold 8 $spine_port_clocks
 
 eco_finish $before $::env(ARRAY_OUT)/eco_place.odb

@@ -9,7 +9,7 @@
 # are spliced back into the ECO's own DEF afterwards (def_splice.py), so the
 # held nets keep their original regular wiring.
 #
-# A held net with a shape on M1 to M3 over a new, resized or moved cell
+# A held net with a shape on M1 or M2 over a new, resized or moved cell
 # would leave that cell's pins without an access point (DRT-1231), so such
 # a net is released: its wire is removed and it is routed with the touched
 # nets.

@@ -5,16 +5,21 @@
 set -euo pipefail
 
 threads=$1
-export ECO_SCRATCH=$ARRAY_OUT/${ECO_OUT}_scratch
 scripts=$FLOW_DIR/eca_array
 start=$(date +%s)
+export ECO_SCRATCH=$ARRAY_OUT/${ECO_OUT}_scratch
 
 # Held nets as special wiring, touched and released nets left to route
 openroad -python -exit "$scripts/eco_hold.py"
+export ECO_ROUTED=$ARRAY_OUT/${ECO_OUT}_routed_nets.txt
+sort -u "$ARRAY_OUT/${ECO_IN}_nets.txt" "${ECO_SCRATCH}_released.txt" -o "$ECO_ROUTED"
 
 openroad -threads "$threads" -no_init -exit "$scripts/eco_scratch.tcl"
-python3 "$scripts/def_splice.py" "$ARRAY_OUT/$ECO_IN.def" "${ECO_SCRATCH}_routed.def" "${ECO_SCRATCH}_spliced.def"
+export ECO_SPLICED=${ECO_SCRATCH}_spliced_nets.txt
+python3 "$scripts/def_splice.py" "$ARRAY_OUT/$ECO_IN.def" "${ECO_SCRATCH}_routed.def" "${ECO_SCRATCH}_spliced.def" \
+  --nets "$ECO_SPLICED"
 echo "scratch route and splice: $(( $(date +%s) - start )) s"
 
+openroad -threads "$threads" -no_init -exit "$scripts/eco_check.tcl"
 openroad -threads "$threads" -no_init -exit "$scripts/eco_route.tcl"
 echo "ECO route stage: $(( $(date +%s) - start )) s"

@@ -22,8 +22,14 @@ read_array_lefs
 read_def $::env(ECO_SCRATCH)_spliced.def
 set_layer_parasitics
 
-# A DEF carries no global connection rules, so the fill cells added below
-# need those of the power grid stage again.
+# A DEF carries no core area, and the block read from it takes the rows'
+# extent (66,250 um2 in the first clean-checkout run), so the floorplan's
+# core, the whole die (floorplan.tcl), is set again.
+set block [ord::get_db_block]
+$block setCoreArea [$block getDieArea]
+
+# A DEF carries no global connection rules either, so the fill cells added
+# below need those of the power grid stage again.
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 
@@ -49,15 +55,8 @@ write_def $out.def
 write_verilog $out.v
 
 # Nets whose wires differ from the routed DEF before the edits
-set handle [open $out.rerouted.txt w]
-foreach path [list $::env(ARRAY_OUT)/$::env(ECO_IN)_nets.txt $::env(ECO_SCRATCH)_released.txt] {
-  set list [open $path]
-  puts -nonewline $handle [read $list]
-  close $list
-}
-close $handle
 exec python3 $::env(FLOW_DIR)/eca_array/wire_changes.py $::env(ECO_BASE_DEF) $out.def \
-  --rerouted $out.rerouted.txt >@ stdout
+  --rerouted $::env(ECO_ROUTED) >@ stdout
 
 # ----------------------------------------------------------------------------
 # Extraction and reports
