@@ -504,13 +504,31 @@ run compared them, so the rebuilt check could not find the difference
 that git shows (views/eca_array.lef and both Liberty files changed). That
 order hides a changed view from a clean-checkout run, and it is open.
 
+The ECO as committed then ran on the clean-checkout run's array_final_6,
+with the scripts started directly (array_eco_8). With a hold uncertainty
+of 20 ps at the 1,406 spine port registers the edits grew from 163 to
+890 cells, so the setting is 14 ps (8 ps and the 4 to 6 ps by which flat
+timing reads hold worse than the views). At 14 ps the ECO touched 244
+cells and 480 nets and released 442; the route stage took 851 s in all
+(detailed route 533 s at 14 threads, the router's check 145 s), every
+one of the 60,629 other routed nets kept its wire, and the flow's report
+read setup +13.3 ps and hold -2.8 ps before the Vt swaps and +4.2 ps
+after them. The check named 87 markers with a routed net (79 corner
+spacing). After the Vt swaps 32 pins stayed over the 304 ps hand-off
+slew in the flow's own report, the worst 327.9 ps at the scan-enable
+pins of the loader's skid registers (loader_input.skid[1].data[49]/SE);
+the sign-off command has not judged this database, and flat timing has
+not been run on it.
+
 Not yet done, in order:
 
 1. The corner spacing of the ECO's routed nets against held wires. Left
    to try: a fall-back to the full re-route of release 1.1 when the
    router's check finds violations (about 50 min), or a patch of the
    line ends that the checker names.
-2. The spine port hold margin through a whole run.
+2. The spine port hold margin and the hand-off slew margin through a
+   whole run; the scan-enable pins of the loader's skid registers read
+   327.9 ps in the flow's report.
 3. A recorded run (--record) of that database, with its views committed.
 4. ``make signoff`` from a clean checkout of that commit, then release
    1.2.
