@@ -203,17 +203,18 @@ synth-array:
 
 # The array's stages up to the ECO read the committed tile views, so the
 # array is built beside the tile. Once the tile is rebuilt, tile-views
-# copies any of its views that differ from the committed ones, and the
-# array's stages that read a changed view run again. The tile's sign-off run
-# and its checks run beside the array's GDS and views, and the array's run
-# beside the checks on the routed array (flow/signoff.sh).
+# names any committed view that differs from the rebuilt one; the tile's
+# rebuilt check then fails, and make commit-views copies the new views.
+# The tile's sign-off run and its checks run beside the array's GDS and
+# views, and the array's run beside the checks on the routed array
+# (flow/signoff.sh). SIGNOFF_FLAGS=--release gives both runs the release
+# bars.
 signoff:
 	rm -rf $(BUILD)/signoff_logs
 	$(MAKE) gds-tile abstract-tile & tile=$$!; \
 	  $(MAKE) synth-array $(ARRAY_FINAL_AT); array=$$?; \
 	  wait $$tile && test $$array -eq 0
 	$(MAKE) tile-views
-	$(MAKE) $(ARRAY_FINAL_AT)
 	flow/signoff.sh tile & tile=$$!; \
 	  $(MAKE) gds-array abstract-array views; built=$$?; \
 	  wait $$tile; test $$built -eq 0
@@ -227,8 +228,7 @@ tile-views: abstract-tile
 	  if cmp -s $(TILE)/$$name views/$$name; then \
 	    echo "views/$$name equals the rebuilt view"; \
 	  else \
-	    echo "views/$$name differs from the rebuilt view, copied"; \
-	    cp $(TILE)/$$name views/$$name; \
+	    echo "views/$$name differs from the rebuilt view (make commit-views copies it)"; \
 	  fi; \
 	done
 

@@ -28,6 +28,9 @@ mkdir -p "$logs"
 tile_threads=${SIGNOFF_TILE_THREADS:-4}
 array_threads=${SIGNOFF_ARRAY_THREADS:-8}
 
+# SIGNOFF_FLAGS=--release applies the release bars in both levels' runs.
+flags=${SIGNOFF_FLAGS:-}
+
 # step ORDER NAME COMMAND...
 step() {
   local order=$1 name=$2
@@ -47,7 +50,7 @@ tile_steps=(10 11 12 13)
 array_steps=(20 21 22 23 24)
 
 tile_phase() {
-  step 10 "signoff eca_tile" signoff run signoff/eca_tile.toml -j "$tile_threads" &
+  step 10 "signoff eca_tile" signoff run signoff/eca_tile.toml -j "$tile_threads" $flags &
   {
     step 11 "scan chains, tile" make --no-print-directory scan-check-tile
     step 12 "four-state reset" make --no-print-directory xcheck
@@ -57,7 +60,7 @@ tile_phase() {
 }
 
 array_phase() {
-  step 20 "signoff eca_array" signoff run signoff/eca_array.toml -j "$array_threads" &
+  step 20 "signoff eca_array" signoff run signoff/eca_array.toml -j "$array_threads" $flags &
   {
     step 21 "flat timing" make --no-print-directory flat-timing
     step 22 "routed workload" make --no-print-directory workload-routed

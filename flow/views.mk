@@ -17,8 +17,16 @@ VIEWS_COMMITTED ?= views
 
 views: gds-tile abstract-tile synth-array gds-array abstract-array
 	python3 flow/views.py --tile $(TILE) --array $(ARRAY_OUT) --array-final $(ARRAY_FINAL) \
-	  --out $(VIEWS_OUT) --committed $(VIEWS_COMMITTED)
+	  --out $(VIEWS_OUT)
 	env FLOW_DIR=$(CURDIR)/flow HANDOFF_DB=$(ARRAY_OUT)/$(ARRAY_FINAL).odb \
 	  HANDOFF_TABLES=$(VIEWS_OUT)/eca_array_tables.rst \
 	  openroad -exit -no_init -threads 1 flow/handoff_tables.tcl
+
+# The committed LEF, Liberty and port tables change only here, so that the
+# sign-off runs' rebuilt check compares them with a fresh build.
+.PHONY: commit-views
+
+commit-views: views
+	python3 flow/views.py --tile $(TILE) --array $(ARRAY_OUT) --array-final $(ARRAY_FINAL) \
+	  --out $(VIEWS_OUT) --committed $(VIEWS_COMMITTED)
 	cp $(VIEWS_OUT)/eca_array_tables.rst $(VIEWS_COMMITTED)/eca_array_tables.rst

@@ -13,7 +13,7 @@ ARRAY_SDC       ?= constraints/eca_array.flow.sdc
 # committed views, and the array is built while the tile is routed (the
 # tile's build to its views takes about as long as the array's synthesis
 # to global route). The tile's sign-off holds the committed views to the
-# rebuilt ones, and a rebuilt view that differs is copied by make views,
+# rebuilt ones, and make commit-views copies a rebuilt view that differs,
 # which redoes the array stages that read it. The GDS merge and the
 # array's sign-off take the rebuilt tile.
 TILE_VIEWS      ?= views
@@ -183,7 +183,9 @@ final-array: route-array
 # the touched nets, fill and extraction (eco_route.sh), so that a change
 # of routing settings keeps the edits. The route holds every other wire
 # as special wiring in a scratch design (eco_hold.py, eco_scratch.tcl) and
-# splices the routed nets back into the edited DEF (def_splice.py).
+# splices the routed nets back into the edited DEF (def_splice.py). The
+# router's check of the splice names the line ends that miss the corner
+# spacing to held wires, which are extended (eco_check.tcl, eco_corners.py).
 # The margins leave the hand-off margins of the specification's limits
 # (setup +10 ps at SS, hold +3 ps at FF, slew 304 ps at SS) after the ECO's
 # own route and extraction.
@@ -216,7 +218,8 @@ eco-array: final-array
 	  --inputs $(ARRAY_OUT)/eco_place.def $(ARRAY_OUT)/eco_place_nets.txt $(ARRAY_OUT)/eco_place_cells.txt \
 	    $(ARRAY_OUT)/final.def $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_CORNERS) \
 	    $(ARRAY_SCRIPTS)/eco_route.sh $(ARRAY_SCRIPTS)/eco_hold.py $(ARRAY_SCRIPTS)/eco_scratch.tcl \
-	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_check.tcl $(ARRAY_SCRIPTS)/eco_route.tcl \
+	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_check.tcl $(ARRAY_SCRIPTS)/eco_corners.py \
+	    $(ARRAY_SCRIPTS)/eco_def.py $(ARRAY_SCRIPTS)/eco_route.tcl \
 	    $(ARRAY_SCRIPTS)/wire_changes.py \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) TILE_LEF=$(TILE_LEF) ECO_IN=eco_place ECO_OUT=eco \

@@ -3,20 +3,21 @@
 # ============================================================================
 #
 # The router keeps its spacing rules against the held special wiring, but
-# not the convex corner spacing of M2 to M4: the first spliced route had
+# not the convex corner spacing of M2 to M5: the first spliced route had
 # 191 corner-spacing violations, each between a routed and a held net
 # (array_eco_6). The router's checker runs on the spliced DEF, where every
-# wire is regular again, and reports each violation that names a spliced
+# wire is regular again, and lists each violation that names a spliced
 # net, with the nets it names. Routing those nets again with the others
 # held gave more violations, not fewer, and keeping the held nets along
 # their route as regular wiring left the router stalled at 1,204
-# violations, so the stage reports them and goes on.
+# violations, so the corners are patched instead (eco_corners.py) and the
+# patched DEF is checked again.
 
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/eca_array/common.tcl
 
 read_array_lefs
-read_def $::env(ECO_SCRATCH)_spliced.def
+read_def $::env(ECO_CHECK_DEF)
 set block [ord::get_db_block]
 
 set handle [open $::env(ECO_SPLICED)]
@@ -26,7 +27,7 @@ foreach name [split [read $handle] "\n"] {
 }
 close $handle
 
-set report $::env(ECO_SCRATCH)_check.rpt
+set report [file rootname $::env(ECO_CHECK_DEF)]_check.rpt
 set start [clock seconds]
 drt::check_drc -box [list -1000000000 -1000000000 1000000000 1000000000] \
   -output_file $report -marker_name eco_check
@@ -65,6 +66,6 @@ puts "router check: $markers markers, $violations with a spliced net, naming [di
 if {$violations > 0} {
   dict for {type count} $types { puts "  $type: $count" }
 }
-set handle [open $::env(ECO_SCRATCH)_check_nets.txt w]
+set handle [open [file rootname $::env(ECO_CHECK_DEF)]_check_nets.txt w]
 puts -nonewline $handle [join [lsort [dict keys $again]] "\n"]
 close $handle

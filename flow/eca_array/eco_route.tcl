@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # Reads ECO_IN's DEF with the routed nets of the scratch route spliced in
+# and their line ends patched where the router's check asks for it
 # (eco_route.sh), so every net that the ECO did not touch or release keeps
 # the wire it had. Writes ECO_OUT as odb, def, v and spef, and counts the
 # nets whose wires changed against ECO_BASE_DEF, the routed DEF before the
@@ -19,7 +20,7 @@ foreach {corner tile_lib} [list ss $::env(TILE_LIB) ff $::env(TILE_LIB_FF)] {
 }
 set out $::env(ARRAY_OUT)/$::env(ECO_OUT)
 read_array_lefs
-read_def $::env(ECO_SCRATCH)_spliced.def
+read_def $::env(ECO_ROUTED_DEF)
 set_layer_parasitics
 
 # A DEF carries no core area, and the block read from it takes the rows'
