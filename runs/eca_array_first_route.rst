@@ -298,11 +298,45 @@ worker as fixed shapes.
 A mix of regular and special wiring of the same nets also gave the
 router violations that it could not clear. The ECO route therefore keeps
 one round (eco_route.sh), and eco_check.tcl runs the router's checker on
-the splice and reports every violation that names a routed net, with the
-nets it names; the stage goes on, and the sign-off command's drc and
-routing checks fail on them. This miss stays open after these three
-attempts, with 58 corner-spacing pairs (43 DRC errors) on the
-clean-checkout run as its best figure.
+the splice and lists every violation that names a routed net, with the
+nets it names.
+
+3.2 Line-End Patches
+--------------------
+
+Every corner-spacing marker of the splice has the same shape: a line end
+of a routed net and a line end of a held net on neighbouring tracks,
+3 nm apart along the track, where the rule asks for 20 nm between the
+corners (8.7 nm along the track at the 18 nm track spacing). On
+array_eco_8's splice, for example, net _03164_ (routed) ended at x =
+3.448 um on M2 and the held net22287 began at 3.451 um on the next track
+down. eco_corners.py now reads each such marker, finds the routed net's
+shape whose corner is at the marker, and extends that line end along its
+track past the held corner, so that the two ends overlap and stand at the
+track spacing like any two parallel wires. The patch is a RECT of the
+routed net in the spliced DEF; held wires are not changed. The router's
+checker then runs again on the patched DEF.
+
+An extension of half the wire width past the held corner cleared the 79
+corner markers on array_eco_8's splice but brought three line ends within
+the 31 nm end-to-end spacing of the next shape on their own track (12 new
+end-of-line markers). An extension of one grid step (1 nm) cleared all 79
+and added none:
+
+::
+
+    router check: 660 markers, 87 with a spliced net, naming 134 nets
+      Corner Spacing: 79
+      Metal Spacing: 2
+      Lef58EolKeepOut: 6
+    eco_corners: 79 line ends extended, 0 markers without a line end (5 s)
+    router check: 581 markers, 8 with a spliced net, naming 2 nets
+      Metal Spacing: 2
+      Lef58EolKeepOut: 6
+
+The eight markers left name one routed net each (net13868 and net26408),
+with no other net: spacing between two shapes of the same net. The other
+573 markers name held nets only, like the 644 of section 3.1.
 
 4. Runs
 =======

@@ -205,6 +205,11 @@ ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_WIRE_CAP=$(ECO_CLOCK_W
 # machine. Its result, like the detailed route's, depends on the count.
 ECO_ROUTE_THREADS := 14
 
+# Nets with more pins than this keep their wires even over a touched cell
+# (eco_hold.py), since a rerouted scan-enable tree of 87 pins came out 57 ps
+# slower at its far pins.
+ECO_RELEASE_MAX_PINS ?= 16
+
 eco-array: final-array
 	$(STAGE) eco_place $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
@@ -223,6 +228,7 @@ eco-array: final-array
 	    $(ARRAY_SCRIPTS)/wire_changes.py \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) TILE_LEF=$(TILE_LEF) ECO_IN=eco_place ECO_OUT=eco \
+	    ECO_RELEASE_MAX_PINS=$(ECO_RELEASE_MAX_PINS) \
 	    ECO_BASE_DEF=$(ARRAY_OUT)/final.def ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(ARRAY_SCRIPTS)/eco_route.sh $(ECO_ROUTE_THREADS)
 

@@ -12,7 +12,7 @@
 # A held net with a shape on M1 or M2 over a new, resized or moved cell
 # would leave that cell's pins without an access point (DRT-1231), so such
 # a net is released: its wire is removed and it is routed with the touched
-# nets.
+# nets. Nets with many pins are held all the same (below).
 
 import os
 import sys
@@ -27,6 +27,11 @@ scratch = os.environ["ECO_SCRATCH"]
 eco_in = os.path.join(os.environ["ARRAY_OUT"], os.environ["ECO_IN"])
 halo = int(os.environ.get("ECO_RELEASE_HALO", "100"))
 release_layers = {"M1", "M2"}
+
+# A net with more pins than this is held even over a touched cell. Routed
+# again, the 87-pin scan-enable net net14039 came out with 328 ps of slew
+# at its far pins, against 271 ps before.
+release_max_pins = int(os.environ["ECO_RELEASE_MAX_PINS"])
 
 
 def read_names(path):
@@ -80,6 +85,7 @@ def over_touched_cell(layer, box):
 
 held = []
 released = []
+kept_large = []
 path_itr = odb.dbWirePathItr()
 path = odb.dbWirePath()
 path_shape = odb.dbWirePathShape()
@@ -110,6 +116,9 @@ for net in block.getNets():
                     min(layers & release_layers), box):
                 release = True
                 break
+    if release and len(net.getITerms()) + len(net.getBTerms()) > release_max_pins:
+        release = False
+        kept_large.append(net.getName())
     if release:
         odb.dbWire.destroy(wire)
         released.append(net.getName())
@@ -136,5 +145,6 @@ odb.write_def(block, scratch + ".def")
 with open(scratch + "_released.txt", "w") as handle:
     handle.write("\n".join(sorted(released)) + "\n")
 print(f"eco_hold: {len(touched_nets)} touched nets, {len(touched_cells)} touched cells, "
-      f"{len(held)} nets held as special wiring, {len(released)} released over touched cells "
+      f"{len(held)} nets held as special wiring ({len(kept_large)} of them over touched cells, "
+      f"with more than {release_max_pins} pins), {len(released)} released over touched cells "
       f"({time.time() - start:.0f} s)")
