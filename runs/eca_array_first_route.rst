@@ -308,9 +308,9 @@ Every corner-spacing marker of the splice has the same shape: a line end
 of a routed net and a line end of a held net on neighbouring tracks,
 3 nm apart along the track, where the rule asks for 20 nm between the
 corners (8.7 nm along the track at the 18 nm track spacing). On
-array_eco_8's splice, for example, net _03164_ (routed) ended at x =
-3.448 um on M2 and the held net22287 began at 3.451 um on the next track
-down. eco_corners.py now reads each such marker, finds the routed net's
+array_eco_8's splice, for example, net _03164_ (routed) ended at
+x = 3.448 um on M2 and the held net22287 began at x = 3.451 um on the next
+track down. eco_corners.py now reads each such marker, finds the routed net's
 shape whose corner is at the marker, and extends that line end along its
 track past the held corner, so that the two ends overlap and stand at the
 track spacing like any two parallel wires. The patch is a RECT of the
@@ -337,6 +337,41 @@ and added none:
 The eight markers left name one routed net each (net13868 and net26408),
 with no other net: spacing between two shapes of the same net. The other
 573 markers name held nets only, like the 644 of section 3.1.
+
+The ECO with these patches ran in the clean-checkout run's build at commit
+8895e69 (array_eco_9): 244 cells and 480 nets touched, 442 nets released,
+the same 79 line ends extended, 952 s for the route stage with both
+router checks, and every one of the 60,629 other routed nets unchanged.
+The array's sign-off run on it (array_signoff_2, ``signoff run --record``
+at fdeb6d4) passed the routing and DRC checks, so the eight same-net
+markers are not errors to either; it is described in section 7.
+
+3.3 Nets With Many Pins
+-----------------------
+
+array_signoff_2 failed the slew limit at FF on 23 scan-enable pins of the
+loader's skid registers:
+
+::
+
+    fail slew/func/FF: 23 pins over; worst loader_input.skid[1].data[49]$_DFF_P_/SE
+      0.3279 ns (at most 0.32)
+
+Their net, net14039, has 87 pins. Its M2 wires passed over four hold
+buffers of the ECO, so the net was released and routed again. The new
+tree has the same wire capacitance as before (13.0 fF against 12.9 fF) and
+3 um less wire, but the far pins read 327.9 ps against 271.1 ps on the
+first route. A rerouted tree of this size can come out far slower than
+the one that the earlier stages repaired, and the ECO's own repair never
+sees the new tree. eco_hold.py now holds every net of more than 16 pins
+(ECO_RELEASE_MAX_PINS) even over a touched cell. On the same edits
+(array_eco_10) 43 such nets were held, 399 released, the router found
+no pin without an access point, 49 corner-spacing line ends were extended
+and 12 same-net markers stayed. No pin was over 304 ps in the flow's slew
+report after the Vt swaps, setup read +13.4 ps and hold +4.2 ps, and all
+60,672 untouched wires were unchanged. Its route stage took 1,288 s beside
+an array sign-off run at eight threads, over the 20 min target; its time
+alone is taken from the clean-checkout run.
 
 4. Runs
 =======
@@ -554,15 +589,46 @@ pins of the loader's skid registers (loader_input.skid[1].data[49]/SE);
 the sign-off command has not judged this database, and flat timing has
 not been run on it.
 
-Not yet done, in order:
+The four items left after that run are taken up in sections 3.2, 3.3
+and 7.
 
-1. The corner spacing of the ECO's routed nets against held wires. Left
-   to try: a fall-back to the full re-route of release 1.1 when the
-   router's check finds violations (about 50 min), or a patch of the
-   line ends that the checker names.
-2. The spine port hold margin and the hand-off slew margin through a
-   whole run; the scan-enable pins of the loader's skid registers read
-   327.9 ps in the flow's report.
-3. A recorded run (--record) of that database, with its views committed.
-4. ``make signoff`` from a clean checkout of that commit, then release
-   1.2.
+7. Sign-off of the Patched ECO
+==============================
+
+The array's sign-off run on array_eco_9 (section 3.2), recorded with
+``signoff run signoff/eca_array.toml -j 8 --record`` in the clean-checkout
+run's build at commit fdeb6d4 (array views committed from the same
+database), ended in SIGNOFF FAIL with 26 checks passed. Routing and DRC
+passed, which closes the corner-spacing errors of section 3.1. The
+failures were the FF slew of section 3.3 and three pending rows with
+nothing left under them (routing, drc, record), since removed. Its figures
+are given in the following table beside those of the clean-checkout run
+of 3ec0e7e, whose report this run replaced in the same build folder, so
+three of its figures were not kept.
+
+==============================  ====================  ====================
+Figure                          array_signoff_2       3ec0e7e, clean run
+==============================  ====================  ====================
+Setup, SS                       +13.33 ps             +13.36 ps
+Hold, FF                        +4.18 ps              +4.13 ps
+Slew, SS / TT / FF              304.2 / 309.9 /       286.1 / 287.0 /
+                                327.9 ps              303.4 ps
+Clock slew, TT                  46.4 ps               passed, not kept
+Port skew, SS                   31.8 ps               passed, not kept
+IR drop, VDD / VSS              1.01% / 0.97%         passed, not kept
+Corner-spacing errors (DRC)     0                     43
+Cell area                       7,606.0 um2           7,600.1 um2
+Power, TT                       143.01 mW             143.01 mW
+==============================  ====================  ====================
+
+Flat timing of the routed hierarchy on the same database passed: setup
++13.33 ps at SS, hold +4.18 ps at FF (the spine port hold uncertainty of
+section 6 cleared the -0.37 ps path), and the crossbar table positive at
+every position (worst request +39.16 ps at tile 6, response +95.35 ps at
+tile 0). The routed workload took 570 cycles a batch at 119.5 mW (TT).
+The scan chains, the four-state check, the latency bounds and the floorplan
+check were not run on this database.
+
+array_eco_10, with the pin-count limit of section 3.3, has not been
+through a sign-off run of its own; the clean-checkout run of commit
+7ee1bb7 builds and judges it.
