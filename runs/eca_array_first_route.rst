@@ -632,3 +632,32 @@ check were not run on this database.
 array_eco_10, with the pin-count limit of section 3.3, has not been
 through a sign-off run of its own; the clean-checkout run of commit
 7ee1bb7 builds and judges it.
+
+8. Clean-Checkout Run of 7ee1bb7
+================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+7ee1bb7, with an empty build folder and HOME, on this machine from 11:45.
+The tile's build to its views took 45 min, and its four views equalled the
+committed ones. The tile's sign-off run ended in SIGNOFF PASS (28 checks),
+and its scan chains, the four-state reset check and the latency bounds
+passed. The array reached its views at 14:11, and its LEF, Liberty views
+and port tables equalled the committed ones, which came from array_eco_10.
+Its ECO route stage took 986 s alone, under the 20 min target: 244 cells
+and 480 nets touched, 43 nets of more than 16 pins held over touched
+cells, 399 released, 49 line ends extended, and every one of the 60,672
+untouched wires unchanged. The stage times are given in the following
+table beside those of the clean-checkout run of 3ec0e7e on this machine.
+
+============================  ================  =================
+Stage                         7ee1bb7           3ec0e7e
+============================  ================  =================
+Tile, build to views          45 min            3,385 s
+Tile detailed route           2,330 s           2,892 s
+Array global route            2,872 s           3,787 s
+Array detailed route          2,907 s           3,119 s
+Array ECO, route              986 s             732 s
+============================  ================  =================
+
+The ECO's route takes longer than at 3ec0e7e because it routes 879 nets
+against 616 and runs the router's check twice.
