@@ -337,6 +337,8 @@ and added none:
 The eight markers left name one routed net each (net13868 and net26408),
 with no other net: spacing between two shapes of the same net. The other
 573 markers name held nets only, like the 644 of section 3.1.
+eco_corners.py stops when it cannot read every marker of the report; it
+was seen to stop on a report with a garbled marker.
 
 The ECO with these patches ran in the clean-checkout run's build at commit
 8895e69 (array_eco_9): 244 cells and 480 nets touched, 442 nets released,
