@@ -95,3 +95,4 @@ array_eco_8,eca_array,eco,13.3,0.0,-2.8,,79,,32bca8c
 array_eco_9,eca_array,eco,13.3,0.0,-2.8,,0,,8895e69
 array_signoff_2,eca_array,signoff,13.3,0.0,4.2,,0,7606,fdeb6d4
 array_eco_10,eca_array,eco,13.4,0.0,-3.4,,0,,7ee1bb7
+array_signoff_clean_2,eca_array,signoff,13.4,0.0,4.2,0,0,7606,7ee1bb7
