@@ -97,7 +97,39 @@ of release 1.1.
 4. Release Runs
 ===============
 
-The release runs are given in section 4 once they have ended.
+Both release runs ran at commit aacbebe (the recorded figures of the
+clean-checkout run) in the clean-checkout run's build, side by side, from
+15:03. The tile's run (``signoff run signoff/eca_tile.toml --release -j 4
+--out build/release_tile``, 930 s) ended as follows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 886 s
+    PASS  mutants      2 of 2 items passed, 930 s
+    figures: bench_batch_cycles=570 ... cell_area_um2=4709.5 ... power_mw=5.4091
+      period_ns=1.111 setup_slack_ns=0.026287 ...
+    SIGNOFF PASS eca_tile: 29 passed; not applicable: frozen, macros, antenna,
+      levels, faults
+
+The array's run (``signoff run signoff/eca_array.toml --release -j 10
+--out build/release_array``, 3,452 s) ended as follows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1915 s
+    PASS  ir           2 of 2 items passed, 3154 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_batch_cycles=570 synth_cells=43883 die_area_um2=1.772e+05
+      core_area_um2=1.772e+05 cell_area_um2=7606 wire_length_um=8.2161e+05
+      power_mw=143.01 period_ns=1.111 setup_slack_ns=0.013397
+      hold_slack_ns=0.004167 timed_endpoints=29984 exceptions=2
+      excepted_endpoints=0
+    SIGNOFF PASS eca_array: 31 passed; not applicable: frozen, antenna, faults
+
+Every other check of both runs passed as well, lock included. The record
+checks held every figure to those of the clean-checkout run.
 
 5. Release Notes
 ================
@@ -107,7 +139,8 @@ the testbenches and checks, the constraints by mode, the flow of both
 levels with the array's tree, global-route and ECO stages of this round,
 the sign-off configurations, the documents and the committed LEF and
 Liberty views (views/). The array's views come from its ECO database
-(eco_vt). signoff/pending is empty.
+(eco_vt). signoff/pending is empty, and both levels end their release
+runs in SIGNOFF PASS. The tag is release-1.2.
 
 Not in this release: the ECO's route takes 986 s, of which the router's
 two checks of the splice take about 5 min; a smaller ECO would take less.
