@@ -663,3 +663,8 @@ Array ECO, route              986 s             732 s
 
 The ECO's route takes longer than at 3ec0e7e because it routes 879 nets
 against 616 and runs the router's check twice.
+
+The array's sign-off run then ended in SIGNOFF PASS (30 checks), and flat
+timing, the routed workload, the array's scan chains and the floorplan
+check passed: the whole run ended with exit 0 in 11,601 s. Its figures
+and the release runs that followed are in runs/release_1_2.rst.
