@@ -15,13 +15,13 @@ if {![info exists ::env(CHECK_LEVEL)]} {
   set levels [expr {[info exists ::env(CHECK_LEVELS)] ? $::env(CHECK_LEVELS) : "tile array"}]
   set sessions {}
   foreach level $levels {
-    if {$level ni {tile array}} {
-      puts [format "%-4s %-28s %s" FAIL "levels" "unknown level $level, expected tile or array"]
+    if {$level ni {tile array routed}} {
+      puts [format "%-4s %-28s %s" FAIL "levels" "unknown level $level, expected tile, array or routed"]
       puts FAIL
       exit 1
     }
   }
-  foreach level {tile settings array} {
+  foreach level {tile settings array routed} {
     if {$level eq "settings" || $level in $levels} { lappend sessions $level }
   }
   set misses 0
@@ -66,6 +66,19 @@ proc um {value} {
 
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+# The keep-out is the hard placement blockage of its exact size
+proc keepout_box {block size} {
+  set found {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {abs([um [$box getDX]] - $size) < 0.01 && abs([um [$box getDY]] - $size) < 0.01} {
+      set found $box
+    }
+  }
+  return $found
 }
 
 proc flop_counts {block} {
@@ -114,8 +127,8 @@ set sram_orientation  R0
 set slvt_limit        35.0
 
 set level $::env(CHECK_LEVEL)
-if {$level in {tile array}} {
-  set database [expr {$level eq "tile" ? "TILE_PLACED_ODB" : "ARRAY_PLACED_ODB"}]
+if {$level in {tile array routed}} {
+  set database [dict get {tile TILE_PLACED_ODB array ARRAY_PLACED_ODB routed ARRAY_ROUTED_ODB} $level]
   if {![info exists ::env($database)] || ![file exists $::env($database)]} {
     result "$level database" 0 "$database is not set or its file is missing"
     puts "finished $level"
@@ -422,14 +435,7 @@ if {$level eq "array"} {
     set axis [um [expr {($upper_bottom + $lower_top) / 2.0}]]
     set centre_x [expr {$keepout_xfrac * [um [$die dx]]}]
 
-    set found {}
-    foreach blockage [$block getBlockages] {
-      if {[$blockage isSoft]} continue
-      set box [$blockage getBBox]
-      if {abs([um [$box getDX]] - $keepout_size) < 0.01 && abs([um [$box getDY]] - $keepout_size) < 0.01} {
-        set found $box
-      }
-    }
+    set found [keepout_box $block $keepout_size]
     if {$found eq {}} {
       result "keep-out" 0 "no hard placement blockage of $keepout_size x $keepout_size um"
     } else {
@@ -506,6 +512,84 @@ if {$level eq "array"} {
   guarded "array scan flops" {
     lassign [flop_counts $block] plain scan
     result "array scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routed array
+# ----------------------------------------------------------------------------
+
+# The ECO splices wires and line-end patches into the routed array outside
+# the router, so the keep-out is read again on the database of the views.
+if {$level eq "routed"} {
+
+  guarded "routed keep-out" {
+    set found [keepout_box $block $keepout_size]
+    if {$found eq {}} {
+      error "no hard placement blockage of $keepout_size x $keepout_size um"
+    }
+    lassign [list [$found xMin] [$found yMin] [$found xMax] [$found yMax]] x0 y0 x1 y1
+
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} { lappend inside [$inst getName] }
+    }
+
+    # A via counts on its lower layer, whose enclosure is the lower one.
+    set low_shapes {}
+    set over_shapes 0
+    set shapes 0
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          set box [$shape cget -shape]
+          incr shapes
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [[$box getVia] getTechVia] }
+            if {$via eq "NULL"} { error "via of [$net getName] has no technology via" }
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$box getTechLayer] getName]
+          }
+          if {![overlaps $box $x0 $y0 $x1 $y1]} continue
+          if {$layer in $keepout_layers} {
+            lappend low_shapes "[$net getName]:$layer"
+          } else {
+            incr over_shapes
+          }
+        }
+      }
+    }
+    if {$shapes == 0} {
+      error "the database holds no signal wires"
+    }
+
+    set rails 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} {
+            set layer [[[$wire getBlockVia] getBottomLayer] getName]
+          } else {
+            set layer [[$wire getTechLayer] getName]
+          }
+          if {$layer in $keepout_layers && [overlaps $wire $x0 $y0 $x1 $y1]} { incr rails }
+        }
+      }
+    }
+    result "routed keep-out" [expr {[llength $inside] == 0 && [llength $low_shapes] == 0 && $rails == 0}] \
+      [format "%d cells, %d signal and %d supply shapes on %s inside, %d signal shapes above, %d read %s" \
+        [llength $inside] [llength $low_shapes] $rails $keepout_layers $over_shapes $shapes \
+        [lrange [concat $inside $low_shapes] 0 3]]
   }
 }
 

@@ -123,7 +123,7 @@ TILE_LIB_FF      ?= $(TILE_VIEWS)/eca_tile_ff.lib
 ARRAY_CORNERS     = $(ARRAY_COMMON) flow/eca_tile/corners.tcl
 ARRAY_VIEWS       = ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF) $(ARRAY_LAYERS)
 
-.PHONY: cts-array route-array final-array eco-array eco-vt-array gds-array abstract-array power-sources-array picture-route-array
+.PHONY: cts-array route-array final-array eco-array eco-vt-array gds-array abstract-array clock-arrivals-array power-sources-array picture-route-array
 
 cts-array: $(ARRAY_CTS_FROM)-array
 	$(STAGE) cts $(ARRAY_OUT) \
@@ -276,6 +276,24 @@ abstract-array: $(ARRAY_FINAL_AT)
 	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=FF TILE_LIB=$(TILE_LIB_FF) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/abstract.tcl
 
+# Clock arrivals at the sinks of each kind, one session a corner, read with
+# the views' constraints
+.PHONY: clock-arrivals-array
+
+clock-arrivals-array: abstract-array
+	$(STAGE) clock_arrivals_ss $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_OUT)/abstract_ss.sdc \
+	    $(TILE_LIB) $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/clock_arrivals.tcl \
+	  --outputs $(ARRAY_OUT)/clock_arrivals_ss.txt -- \
+	  env $(ARRAY_BASE) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=SS TILE_LIB=$(TILE_LIB) \
+	  ARRIVALS_OUT=$(ARRAY_OUT)/clock_arrivals_ss.txt $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/clock_arrivals.tcl
+	$(STAGE) clock_arrivals_ff $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_OUT)/abstract_ff.sdc \
+	    $(TILE_LIB_FF) $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/clock_arrivals.tcl \
+	  --outputs $(ARRAY_OUT)/clock_arrivals_ff.txt -- \
+	  env $(ARRAY_BASE) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=FF TILE_LIB=$(TILE_LIB_FF) \
+	  ARRIVALS_OUT=$(ARRAY_OUT)/clock_arrivals_ff.txt $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/clock_arrivals.tcl
+
 # Sign-off's drop analysis feeds each rail at its bumps, as written here
 # from the power grid.
 power-sources-array: pdn-array
@@ -336,11 +354,13 @@ picture-route-array: $(ARRAY_FINAL_AT)
 # ----------------------------------------------------------------------------
 
 # CI places only the tile, so CHECK_LEVELS=tile checks the tile's database
-# and the array's settings without an array database.
-CHECK_LEVELS ?= tile array
+# and the array's settings without an array database. The routed level
+# reads the keep-out again on the array's final database.
+CHECK_LEVELS ?= tile array routed
 
 check-floorplan:
 	env $(ARRAY_BASE) $(ARRAY_LAYERS) CHECK_LEVELS="$(CHECK_LEVELS)" \
 	  TILE_PLACED_ODB=$(TILE_PLACED_ODB) ARRAY_PLACED_ODB=$(ARRAY_OUT)/place.odb \
+	  ARRAY_ROUTED_ODB=$(ARRAY_OUT)/$(ARRAY_FINAL).odb \
 	  ARRAY_SETTINGS="flow/eca_array/array.mk $(ARRAY_SCRIPTS)/place.tcl $(ARRAY_SCRIPTS)/groute.tcl" \
 	  openroad -no_init -exit flow/check_floorplan.tcl
