@@ -17,23 +17,23 @@ ports, packet formats and ordering rules are those of the Silkweed-ECA
 Interface Datasheet, and its timing targets those of the Silkweed-ECA
 Specification, section 11.
 
-The array's views are those of the routed array after its ECO stage,
-array_eco_vt_1: the routed array_final_3 (flow scripts of commit 3a2aa30,
-from the RTL that adds the read and lane registers at the SRAMs, the SFU
-index select register and the lockup latches), repaired by the ECO stage of
-commit 79eb7db (runs/eca_array_eco.rst). The tile's views are those
-of the routed tile tile_final_2, built at commit 0e51f97, since that RTL
-leaves the tile's synthesized netlist unchanged. The figures of section 8
-name the run they come from.
+The views are those of release 1.2, built by one ``make signoff`` from a
+clean checkout of commit 7ee1bb7 (array_signoff_clean_2,
+runs/release_1_2.rst). The array's views come from the last stage of its
+ECO (eco_vt) on the array routed in that run. The tile was rebuilt in the
+same run, and its views equal those of tile_final_2 (commit 0e51f97), which
+are the committed ones. The figures of section 8 name the run they come
+from.
 
 2. Views
 ========
 
-``make views`` builds whatever stage is missing or out of date, collects the
-views of both levels into build/views and refreshes the committed LEF and
-Liberty copies in views/. It fails, and writes nothing, when any view is
-missing. The sign-off run of each level checks that the committed copies
-equal the views just built. The views are given in the following table.
+``make views`` builds whatever stage is missing or out of date and collects
+the views of both levels into build/views. It fails, and writes nothing,
+when any view is missing. ``make commit-views`` does the same and also
+copies the LEF and Liberty views and the generated tables into views/. The
+sign-off run of each level checks that the committed copies equal the
+views just built. The views are given in the following table.
 
 =========  =======  =========  ================================================
 View       Level    Corner     Generator
@@ -46,7 +46,8 @@ SPEF       array    SS and FF  flow/eca_array/eco_route.tcl (make eco-array),
                                one extraction, unchanged by eco_vt
 SDC        array    func,      mode constraints in constraints/
                     shift
-Tables     array    --         flow/handoff_tables.tcl (make views)
+Tables     array    --         flow/handoff_tables.tcl, flow/liberty_arcs.py and
+                               flow/eca_array/clock_arrivals.tcl (make views)
 LEF        tile     --         flow/eca_tile/abstract.tcl (make abstract-tile)
 Liberty    tile     SS, TT,    flow/eca_tile/abstract.tcl, one session a corner
                     FF
@@ -124,10 +125,10 @@ spine's own flops to ``scan_out[4r+j]`` on the east edge. The tiles, their
 chains and the 48 lockup latches (DLLx1_ASAP7_75t_R in the RTL, open while
 the clock is low) are linked in the RTL, and the spine's flops are stitched
 between the last latch of each chain and its ``scan_out`` port at layout.
-Each latch is clocked from the net of its tile's ``clk`` pin (for tiles
-3, 4, 5, 9, 10 and 11 through a BUFx4f beside the latches, added by the
-ECO stage for clock slew) and holds the shifted bit until the falling edge,
-so the links between tiles need no hold margin. A latch adds no shift cycle, so the length of a chain is its count
+The latches of each tile are clocked by a BUFx4f placed among them and
+driven from the net of the tile's ``clk`` pin. Each latch holds the
+shifted bit until the falling edge, so the links between tiles need no
+hold margin. A latch adds no shift cycle, so the length of a chain is its count
 of flops (section 8.3).
 
 Every scan flop shifts through its inverting output, so a chain of odd
@@ -189,9 +190,10 @@ y = 133.25 um from the lower left corner in R0), so it spans x = 255.98 to
 275.98 um and y = 123.25 to 143.25 um, in the spine between tiles 2 and 8.
 It holds no cells of the array and no wiring on M1 to M4, while the
 array's signal wires (M5 to M7) and supply straps (M5 to M9) pass over it.
-In the routed array_final_3 the box held no instance and no wire on M1 to
-M4, and signal wires on M5 and M6; the ECO stage rerouted the array from
-the same guides, and the box was not read again on array_eco_vt_1.
+The project's floorplan check reads the box again on the array's final
+database (``make check-floorplan``, routed keep-out). In the release 1.2
+array it holds no cell and no signal or supply shape on M1 to M4, and 171
+signal shapes of M5 and M6.
 
 8. Measured Figures
 ===================
@@ -203,7 +205,7 @@ The die size, the signal pins, the bumps and the keep-out (its placement
 blockage and the layers of its routing obstructions) of the routed array
 are read from its database by flow/handoff_tables.tcl and given in the
 following tables, which ``make views`` regenerates with every routed array
-(array_eco_vt_1 at present). Pin positions are the pin centres along
+(the release 1.2 array at present). Pin positions are the pin centres along
 the edge, and bump positions the centres of the M9 ports, from the lower
 left corner of the die in R0. Pins of one side are interleaved where the
 ranges overlap, and the bumps stand in rows and columns 40 um apart.
@@ -218,61 +220,46 @@ A 16 um pad there reaches 5.5 um past the die, and the east VDD column
 8.2 Clock and Port Arcs
 -----------------------
 
-The clock figures of array_eco_vt_1 are given in the following table. The
-Liberty's clock tree path arcs on ``clk`` are rise figures. Its earliest
-sinks are the tiles' ``clk`` pins, which the array's timing model counts as
-registers, and each tile clocks its own registers 171.0 to 242.9 ps later
-at SS (103.5 to 141.3 ps at FF), as its own Liberty states.
-
-======================================  ===================  ===================  ====================
-Quantity                                SS                   FF                   Source
-======================================  ===================  ===================  ====================
-Liberty min / max clock tree path       327.1 / 663.6 ps     219.1 / 440.6 ps     array Liberty
-Mean register arrival (port budgets)    596.4 ps             364.8 ps             eco stage
-Top flops and SRAMs, 5% OCV             513.3 to 758.7 ps    308.6 to 483.4 ps    array netlist STA
-Whole hierarchy, insertion / skew       364.9 to 758.7 ps /  226.2 to 483.4 ps /  flat timing, func
-                                        393.9 ps             257.2 ps
-======================================  ===================  ===================  ====================
-
-The figures of the whole hierarchy count the lockup latches, which are
-clocked from their tile's clock net (six tiles' latches through a buffer of
-their own beside them since the ECO), so its earliest register is a latch
-and its latest is a loader flop (loader.cfg_address[3]). The top's figures
-are the early and late arrivals of the 6,406 flops and 8 SRAM clock pins,
-from a session at each corner alone (build/eco_try/topclk.tcl, not
-committed).
-
-The port arcs of the array's Liberty (array_eco_vt_1) are given in the
-following table, as the worst entry of each group, at 5.76 fF for outputs.
+The clock arrivals and the port arcs of the release 1.2 array are given in
+the following tables, which ``make views`` generates from the array's
+Liberty views and from a timing session of the routed array at each corner
+alone (flow/eca_array/clock_arrivals.tcl). Arrivals are late rise
+arrivals from the ``clk`` pin, given as the earliest to the latest sink,
+with the mean in parentheses, without derates and with the 5% OCV of the
+constraints. Each tile clocks its own registers 171.0 to 242.9 ps after
+its ``clk`` pin at SS (103.5 to 141.3 ps at FF), as its own Liberty
+states. Port arcs are the worst entry of each group, outputs at 5.76 fF.
 Constraints count from the edge at the ``clk`` pin. A negative setup lets
 the data arrive that long after the edge, and the hold time is the time
 after the edge for which the data must stay.
 
-===========  ================  ================  ================  ================
-Group        SS setup / hold   FF setup / hold   SS clock to out   FF clock to out
-===========  ================  ================  ================  ================
-cnt_valid    -357.4 / 428.3    -244.9 / 280.7    --                --
-cnt_data     -241.7 / 445.5    -210.3 / 285.8    --                --
-score_ready  -81.4 / 368.6     -99.0 / 272.8     --                --
-rst_n        -229.9 / 357.3    -150.3 / 222.4    --                --
-scan_en      2,388.8 / 392.8   1,719.5 / 273.6   --                --
-scan_in      -265.0 / 358.0    -230.1 / 278.8    --                --
-cnt_ready    --                --                811.6             501.2
-score_valid  --                --                802.3             477.5
-score_data   --                --                648.0 to 703.4    389.2 to 414.6
-scan_out     --                --                671.1 to 779.8    424.7 to 476.6
-===========  ================  ================  ================  ================
+.. include:: ../views/eca_array_timing.rst
 
-All figures are in ps. The hold times of 220 to 460 ps follow from the
+The clock tree path arcs that write_timing_model puts in the views do not
+bound the sinks at FF. There the maximum (333.0 ps) equals the latest tile
+``clk`` pin without derates, and the top's flops and SRAMs are clocked up
+to 133 ps later. At SS the maximum equals the latest SRAM clock pin. A chip
+tree should be balanced to the arrivals in the table, not to these arcs.
+The setup and hold arcs of the ports carry the clock latency of the
+registers behind each port, so the ports are timed correctly from the
+views.
+
+The sign-off run (array_signoff_clean_2) puts the mean arrival at the
+block's registers, from which the port budgets count, at 726.3 ps at SS,
+541.2 ps at TT and 438.1 ps at FF. Flat timing of the whole hierarchy in
+the same run gives an insertion delay of 501.0 to 830.8 ps and a skew of
+329.8 ps at SS, and 300.9 to 515.5 ps and 214.7 ps at FF. Its earliest
+register is a lockup latch (tiles[7].scan_lockup[0]) and its latest a flop
+inside tile 0. Hold times of 280 to 570 ps at the inputs follow from the
 clock's insertion in the array. A chip tree that clocks the flops on these
 ports near the array's mean register arrival meets them.
 
 8.3 Scan Chains
 ---------------
 
-The chains of array_eco_vt_1 are given in the following table. Every tile
-chain holds 1,549 flops, or 1,550 for tile chain 3 (tile_final_2), and each
-top chain takes 800 or 801 spine flops. The longest chain holds 10,101
+The chains of the release 1.2 array are given in the following table.
+Every tile chain holds 1,549 flops, or 1,550 for tile chain 3, and each top
+chain takes 800 or 801 spine flops. The longest chain holds 10,101
 flops, so a complete load or unload takes 10,101 shift cycles. A chain of
 odd length inverts. The shift check on the routed netlist passed on all
 eight chains, 300 bits each.
@@ -300,10 +287,10 @@ The drops and power are given in the following table.
 =========================  ==========================  ============  ==================
 Quantity                   Measured                    Limit         Run
 =========================  ==========================  ============  ==================
-Static drop, top level     1.01% VDD, 0.97% VSS        2.6% a rail   array_eco_vt_1
+Static drop, top level     1.01% VDD, 0.97% VSS        2.6% a rail   array_signoff_clean_2
 Static drop, tile          0.12% (0.85 mV)             0.4% a rail   tile_final_2
-Power, sustained workload  141.6 mW (estimate)         none          array_eco_vt_1
-Power, routed workload TT  118.1 mW (estimate)         none          array_eco_vt_1,
+Power, sustained workload  143.0 mW (estimate)         none          array_signoff_clean_2
+Power, routed workload TT  119.5 mW (estimate)         none          array_signoff_clean_2,
                                                                      make workload-routed
 Power of one tile          5.41 mW                     none          tile_final_2
 =========================  ==========================  ============  ==================
@@ -328,8 +315,9 @@ Figure                                Resting on
 ====================================  ===============================================
 SRAM access, about 240 ps             typical arcs with a 10% derate at SS and FF
 Array setup and hold on SRAM paths    the same arcs (the worst response path from the
-                                      SRAM outputs has 184.4 ps of setup slack at SS
-                                      in array_eco_vt_1, flat timing)
+                                      SRAM outputs has 91.0 ps of setup slack at SS
+                                      in array_signoff_clean_2, flat timing,
+                                      runs/crossbar_slack.rst)
 Liberty clock tree paths              the SRAM clock pins among the sinks, whose
                                       capacitance is the typical view's
 Top-level drop, array power           5 mW for each SRAM, the specification's figure
@@ -340,13 +328,11 @@ Top-level drop, array power           5 mW for each SRAM, the specification's fi
 
 The block is signed off only when its sign-off run ends in SIGNOFF PASS,
 and it is not signed off while the sign-off pending list (signoff/pending)
-has rows. The list is empty since the ECO round: the whole sign-off run on
-array_eco_vt_1 found nothing under its slack, clocks and electrical rows
-(runs/eca_array_eco.rst). Two figures are met with almost no margin: the
-worst output slew at SS is 319.8 ps against 320 ps, and the worst hold in
-flat timing of the whole hierarchy at FF is +0.25 ps (tile 3's
-``sfu_req_data[15]`` into its spine port). ``make signoff`` has not been run
-as one command from a clean checkout.
+has rows. The list is empty, and the clean-checkout run of release 1.2
+ended in SIGNOFF PASS at both levels with every project check passing.
+Its margins are setup +13.4 ps at SS and hold +4.2 ps at FF, in sign-off
+and in flat timing, slew 286.9 ps at SS against 320 ps and clock slew
+46.4 ps at TT against 60 ps (runs/release_1_2.rst).
 
 The hand-off has the following open items of its own, which are not rows of
 that list.
@@ -358,3 +344,5 @@ that list.
   under them (section 8.4), and the east bump columns reach past the die
   edge.
 * The array's GDS holds the SRAM as an empty cell (section 2).
+* The clock tree path arcs of the array's FF Liberty view understate the
+  latest sink by 133 ps (section 8.2).
