@@ -52,7 +52,11 @@ twice (37, then 81, then 90 leaves split).
 With the register tree delayed for the late gates (section 2.5), the
 spread of the top's flop arrivals at SS was 668.5 to 724.1 ps after the
 tree stage (array_cts_7) and 714.9 to 807.9 ps at the end of global route
-(array_groute_13), against 513.3 to 758.7 ps in release 1.1.
+(array_groute_13), against 513.3 to 758.7 ps in release 1.1. On the
+released database (eco_vt of array_signoff_clean_2), read afterwards with
+``make clock-arrivals-array`` and 5% OCV, the top's flops arrive at 678.5
+to 758.5 ps and the SRAM clock pins at 737.9 to 767.5 ps, so the top's
+registers span 89.0 ps against 245.4 ps in release 1.1.
 
 Splitting at global route as well stopped the stage with EST-0104
 (inconsistent parasitics state), because nets made in the database are
