@@ -242,7 +242,9 @@ to 133 ps later. At SS the maximum equals the latest SRAM clock pin. A chip
 tree should be balanced to the arrivals in the table, not to these arcs.
 The setup and hold arcs of the ports carry the clock latency of the
 registers behind each port, so the ports are timed correctly from the
-views.
+views. With a copy of the FF view whose two clock tree path arcs were
+raised by 300 ps, OpenSTA gave the same port slacks as with the view
+itself, so the arcs serve only to balance a tree.
 
 The sign-off run (array_signoff_clean_2) puts the mean arrival at the
 block's registers, from which the port budgets count, at 726.3 ps at SS,
