@@ -81,6 +81,146 @@ proc keepout_box {block size} {
   return $found
 }
 
+# Bump pads are the M9 pins of the supply nets, 16 um squares centred on
+# each pin. Each must lie inside the die, and every drop source of the
+# sign-off configuration under a pad of its own net.
+proc bump_pads {block size} {
+  set pads [dict create]
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} continue
+        set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+        set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+        dict lappend pads $net_name [list [expr {$x - $size / 2}] [expr {$y - $size / 2}] \
+                                          [expr {$x + $size / 2}] [expr {$y + $size / 2}]]
+      }
+    }
+  }
+  return $pads
+}
+
+# Drop sources of the sign-off configuration, "sources.NET = [ ... ]" with
+# one ["LAYER", x, y] point a line
+proc drop_sources {path} {
+  set handle [open $path]
+  set sources [dict create]
+  set net ""
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*sources\.(\w+)\s*=\s*\[\s*$} $line -> name]} {
+      set net $name
+    } elseif {$net ne "" && [regexp {^\s*\]\s*$} $line]} {
+      set net ""
+    } elseif {$net ne ""} {
+      if {![regexp {^\s*\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\],?\s*$} $line -> layer x y]} {
+        close $handle
+        error "$path:$number: unparsed source line"
+      }
+      dict lappend sources $net [list $layer $x $y]
+    }
+  }
+  close $handle
+  return $sources
+}
+
+proc bump_checks {block size sources_path} {
+  guarded "bump pads" {
+    set die [$block getDieArea]
+    set width  [um [$die xMax]]
+    set height [um [$die yMax]]
+    set pads [bump_pads $block $size]
+    set outside {}
+    set counts {}
+    set margin 1e9
+    foreach net_name {VDD VSS} {
+      if {![dict exists $pads $net_name]} {
+        error "no bumps on $net_name"
+      }
+      lappend counts "[llength [dict get $pads $net_name]] $net_name"
+      foreach pad [dict get $pads $net_name] {
+        lassign $pad x0 y0 x1 y1
+        set edge [tcl::mathfunc::min $x0 $y0 [expr {$width - $x1}] [expr {$height - $y1}]]
+        set margin [expr {min($margin, $edge)}]
+        if {$edge < -0.0005} {
+          lappend outside [format "%s (%.3f, %.3f)" $net_name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+      }
+    }
+    result "bump pads" [expr {[llength $outside] == 0}] \
+      [format "%s bumps of %.0f um, nearest %.3f um from the die edge, %d past it %s" \
+        [join $counts ", "] $size $margin [llength $outside] [lrange $outside 0 3]]
+  }
+
+  guarded "drop sources" {
+    set pads [bump_pads $block $size]
+    set sources [drop_sources $sources_path]
+    set total 0
+    set lost {}
+    foreach net_name {VDD VSS} {
+      if {![dict exists $sources $net_name]} {
+        error "no sources for $net_name in $sources_path"
+      }
+      foreach point [dict get $sources $net_name] {
+        lassign $point layer x y
+        incr total
+        set under 0
+        foreach pad [dict get $pads $net_name] {
+          lassign $pad x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set under 1 }
+        }
+        if {!$under || $layer ne "M9"} {
+          lappend lost [format "%s %s (%.3f, %.3f)" $net_name $layer $x $y]
+        }
+      }
+    }
+    result "drop sources" [expr {[llength $lost] == 0}] \
+      [format "%d sources in %s, %d without a bump of their net %s" $total [file tail $sources_path] \
+        [llength $lost] [lrange $lost 0 3]]
+  }
+}
+
+# Obstruction rectangles of a LEF macro, by layer, in um
+proc lef_obstructions {path} {
+  set handle [open $path]
+  set rects [dict create]
+  set in_obs 0
+  set layer ""
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> name]} {
+      set layer $name
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
+      dict lappend rects $layer [list $x0 $y0 $x1 $y1]
+    } elseif {$in_obs && [string trim $line] ne ""} {
+      close $handle
+      error "$path:$number: unparsed obstruction line"
+    }
+  }
+  close $handle
+  return $rects
+}
+
+proc rect_area {rect} {
+  lassign $rect x0 y0 x1 y1
+  return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+}
+
+proc rect_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [rect_area [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] \
+                          [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]]
+}
+
 proc flop_counts {block} {
   set plain 0
   set scan  0
@@ -125,6 +265,7 @@ set tile_top_layer    M5
 set array_top_layer   M7
 set sram_orientation  R0
 set slvt_limit        35.0
+set bump_size         16.0
 
 set level $::env(CHECK_LEVEL)
 if {$level in {tile array routed}} {
@@ -513,6 +654,7 @@ if {$level eq "array"} {
     lassign [flop_counts $block] plain scan
     result "array scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
   }
+  bump_checks $block $bump_size $::env(POWER_SOURCES)
 }
 
 # ----------------------------------------------------------------------------
@@ -590,6 +732,63 @@ if {$level eq "routed"} {
       [format "%d cells, %d signal and %d supply shapes on %s inside, %d signal shapes above, %d read %s" \
         [llength $inside] [llength $low_shapes] $rails $keepout_layers $over_shapes $shapes \
         [lrange [concat $inside $low_shapes] 0 3]]
+  }
+  bump_checks $block $bump_size $::env(POWER_SOURCES)
+
+  # The abstract obstructs M5 and up over the whole die. On M1 to M4 its
+  # obstructions must cover exactly that area less the keep-out box: none
+  # reaches into the box, none overlaps another, and their area is the
+  # difference, so no opening is left elsewhere.
+  guarded "LEF keep-out" {
+    set found [keepout_box $block $keepout_size]
+    if {$found eq {}} {
+      error "no hard placement blockage of $keepout_size x $keepout_size um"
+    }
+    set box [list [um [$found xMin]] [um [$found yMin]] [um [$found xMax]] [um [$found yMax]]]
+    set obstructions [lef_obstructions $::env(ARRAY_LEF)]
+    set whole {}
+    set faults {}
+    foreach layer {M5 M6 M7 M8 M9} {
+      if {![dict exists $obstructions $layer] || [llength [dict get $obstructions $layer]] != 1} {
+        lappend faults "$layer not one rectangle"
+        continue
+      }
+      set rect [lindex [dict get $obstructions $layer] 0]
+      if {$whole eq {}} { set whole $rect }
+      if {$rect ne $whole} { lappend faults "$layer differs from M5" }
+    }
+    if {$whole eq {}} {
+      error "no obstruction on M5 to M9 in $::env(ARRAY_LEF)"
+    }
+    set expected [expr {[rect_area $whole] - [rect_area $box]}]
+    foreach layer $keepout_layers {
+      if {![dict exists $obstructions $layer]} {
+        lappend faults "$layer has no obstruction"
+        continue
+      }
+      set rects [dict get $obstructions $layer]
+      set area 0.0
+      set inside 0.0
+      set overlap 0.0
+      set beyond 0.0
+      for {set i 0} {$i < [llength $rects]} {incr i} {
+        set rect [lindex $rects $i]
+        set area [expr {$area + [rect_area $rect]}]
+        set inside [expr {$inside + [rect_overlap $rect $box]}]
+        set beyond [expr {$beyond + [rect_area $rect] - [rect_overlap $rect $whole]}]
+        for {set j [expr {$i + 1}]} {$j < [llength $rects]} {incr j} {
+          set overlap [expr {$overlap + [rect_overlap $rect [lindex $rects $j]]}]
+        }
+      }
+      if {$inside > 1e-6} { lappend faults [format "%s obstructs %.3f um2 of the box" $layer $inside] }
+      if {$overlap > 1e-6 || $beyond > 1e-6} { lappend faults "$layer has overlapping or outlying rectangles" }
+      if {abs($area - $inside - $expected) > 1e-3} {
+        lappend faults [format "%s leaves %.3f um2 open outside the box" $layer [expr {$expected - ($area - $inside)}]]
+      }
+    }
+    result "LEF keep-out" [expr {[llength $faults] == 0}] \
+      [format "%s, box %.3f %.3f %.3f %.3f um open on %s, %s" [file tail $::env(ARRAY_LEF)] {*}$box \
+        "[lindex $keepout_layers 0] to [lindex $keepout_layers end]" [expr {[llength $faults] ? [join $faults "; "] : "M5 to M9 whole"}]]
   }
 }
 

@@ -9,6 +9,11 @@ import sys
 
 OUTPUT_LOAD_FF = 5.76
 SINK_KINDS = {"tile": "tile clk pins", "latch": "lockup latches", "flop": "top flops", "sram": "SRAM clk pins"}
+EDGES = ("rise", "fall")
+
+# The array's clock tree path arcs may differ from the bounds of the
+# measured arrivals by this much, in ps.
+ARC_TOLERANCE_PS = 0.5
 
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]+?)"?\s*;')
@@ -102,19 +107,51 @@ def figures(path):
     return result
 
 
-# Lines of clock_arrivals.tcl: derating, kind, count, least, mean, most
+# Lines of clock_arrivals.tcl: derating, kind, edge, count, earliest early
+# arrival, mean and latest late arrival
 def read_arrivals(path):
     table = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) != 6 or fields[0] not in ("ocv", "plain"):
+            if len(fields) != 7 or fields[0] not in ("ocv", "plain") or fields[2] not in ("rise", "fall"):
                 raise ArcError(f"{path}: unparsed line {line.strip()!r}")
-            table[(fields[0], fields[1])] = (int(fields[2]), *map(float, fields[3:]))
-    for key in [(derate, kind) for derate in ("ocv", "plain") for kind in SINK_KINDS]:
+            table[(fields[0], fields[1], fields[2])] = (int(fields[3]), *map(float, fields[4:]))
+    for key in [(derate, kind, edge) for derate in ("ocv", "plain") for kind in SINK_KINDS for edge in EDGES]:
         if key not in table:
-            raise ArcError(f"{path}: no {key[0]} line for {key[1]} sinks")
+            raise ArcError(f"{path}: no {key[0]} {key[2]} line for {key[1]} sinks")
     return table
+
+
+# The tile's own clock tree path arcs, by edge: (min, max)
+def tile_insertion(path):
+    arcs = [arc for arc in read_arcs(path) if arc["pin"] == "clk"
+            and arc.get("timing_type") in ("min_clock_tree_path", "max_clock_tree_path")]
+    result = {}
+    for edge in EDGES:
+        values = {}
+        for arc in arcs:
+            table = arc["tables"].get(f"cell_{edge}")
+            if table is None:
+                raise ArcError(f"{path}: {arc['timing_type']} of clk lacks cell_{edge}")
+            values[arc["timing_type"]] = table_value(table, path, arc)
+        if set(values) != {"min_clock_tree_path", "max_clock_tree_path"}:
+            raise ArcError(f"{path}: clk lacks a min or max clock tree path arc")
+        result[edge] = (values["min_clock_tree_path"], values["max_clock_tree_path"])
+    return result
+
+
+# Earliest and latest clock pin of any register or macro without derates,
+# the registers inside each tile included, by edge: (earliest, latest)
+def clock_pin_bounds(arrivals, tile):
+    bounds = {}
+    for edge in EDGES:
+        early = [arrivals[("plain", kind, edge)][1] for kind in SINK_KINDS]
+        late = [arrivals[("plain", kind, edge)][3] for kind in SINK_KINDS]
+        early.append(arrivals[("plain", "tile", edge)][1] + tile[edge][0])
+        late.append(arrivals[("plain", "tile", edge)][3] + tile[edge][1])
+        bounds[edge] = (min(early), max(late))
+    return bounds
 
 
 def span(low, high):
@@ -130,38 +167,88 @@ def rst_table(header, rows):
     return lines
 
 
+# The clock tree path arcs of clk, by type and edge
+def clock_tree_arcs(path):
+    result = {}
+    for arc in read_arcs(path):
+        kind = arc.get("timing_type")
+        if arc["pin"] != "clk" or kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        for edge in EDGES:
+            if (kind, edge) in result:
+                raise ArcError(f"{path}: more than one {kind} arc on clk")
+            table = arc["tables"].get(f"cell_{edge}")
+            if table is None:
+                raise ArcError(f"{path}: {kind} of clk lacks cell_{edge}")
+            result[(kind, edge)] = table_value(table, path, arc)
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        if (kind, "rise") not in result:
+            raise ArcError(f"{path}: no {kind} on clk")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ss", required=True)
     parser.add_argument("--ff", required=True)
     parser.add_argument("--arrivals-ss", required=True)
     parser.add_argument("--arrivals-ff", required=True)
+    parser.add_argument("--tile-ss", required=True)
+    parser.add_argument("--tile-ff", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         corners = {"SS": figures(args.ss), "FF": figures(args.ff)}
+        arcs = {"SS": clock_tree_arcs(args.ss), "FF": clock_tree_arcs(args.ff)}
         arrivals = {"SS": read_arrivals(args.arrivals_ss), "FF": read_arrivals(args.arrivals_ff)}
+        tiles = {"SS": tile_insertion(args.tile_ss), "FF": tile_insertion(args.tile_ff)}
     except (ArcError, OSError, ValueError) as error:
         print(f"liberty_arcs: {error}", file=sys.stderr)
         return 1
 
-    clock_rows = []
-    for kind, label in (("min_clock_tree_path", "min"), ("max_clock_tree_path", "max")):
-        cells = []
-        for corner in ("SS", "FF"):
-            if ("clk", kind) not in corners[corner]:
-                print(f"liberty_arcs: no {kind} on clk at {corner}", file=sys.stderr)
-                return 1
-            cells.append(span(*corners[corner][("clk", kind)]))
-        clock_rows.append([f"Liberty clock tree path, {label}", "--"] + cells)
+    # Clock tree path arcs against the clock pins they must bound
+    bounds = {corner: clock_pin_bounds(arrivals[corner], tiles[corner]) for corner in arrivals}
+    misses = []
+    for corner in ("SS", "FF"):
+        for edge in EDGES:
+            for kind, index in (("min_clock_tree_path", 0), ("max_clock_tree_path", 1)):
+                arc = arcs[corner][(kind, edge)]
+                measured = bounds[corner][edge][index]
+                if abs(arc - measured) > ARC_TOLERANCE_PS:
+                    misses.append(f"{corner} {kind} {edge} {arc:.1f} ps, clock pins {measured:.1f} ps")
+    for miss in misses:
+        print(f"liberty_arcs: {miss}, beyond {ARC_TOLERANCE_PS} ps", file=sys.stderr)
+    if misses:
+        return 1
+
+    def both_edges(corner, pick):
+        return " / ".join(f"{pick(corner, edge):.1f}" for edge in EDGES)
+
+    clock_rows = [
+        ["Liberty clock tree path, min", "--"]
+        + [both_edges(corner, lambda c, e: arcs[c][("min_clock_tree_path", e)]) for corner in ("SS", "FF")],
+        ["Earliest clock pin", "--"]
+        + [both_edges(corner, lambda c, e: bounds[c][e][0]) for corner in ("SS", "FF")],
+        ["Liberty clock tree path, max", "--"]
+        + [both_edges(corner, lambda c, e: arcs[c][("max_clock_tree_path", e)]) for corner in ("SS", "FF")],
+        ["Latest clock pin", "--"]
+        + [both_edges(corner, lambda c, e: bounds[c][e][1]) for corner in ("SS", "FF")],
+    ]
     for derate, label in (("plain", "no derate"), ("ocv", "5% OCV")):
         for kind, name in SINK_KINDS.items():
             cells = []
             for corner in ("SS", "FF"):
-                count, least, mean, most = arrivals[corner][(derate, kind)]
-                cells.append(f"{least:.1f} to {most:.1f} ({mean:.1f})")
+                count, early, mean, late = arrivals[corner][(derate, kind, "rise")]
+                cells.append(f"{early:.1f} to {late:.1f} ({mean:.1f})")
             clock_rows.append([f"{name[0].upper()}{name[1:]}, {label}", f"{count:,}"] + cells)
+            if kind == "tile" and derate == "plain":
+                cells = []
+                for corner in ("SS", "FF"):
+                    count, early, mean, late = arrivals[corner][(derate, kind, "rise")]
+                    low, high = tiles[corner]["rise"]
+                    cells.append(f"{early + low:.1f} to {late + high:.1f}")
+                clock_rows.append([f"Tile registers, {label}", "--"] + cells)
 
     groups = sorted({group for corner in corners.values() for group, kind in corner
                      if kind != "min_clock_tree_path" and kind != "max_clock_tree_path"})

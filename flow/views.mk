@@ -15,7 +15,7 @@ VIEWS_COMMITTED ?= views
 .PHONY: views
 .NOTPARALLEL: views
 
-views: gds-tile abstract-tile synth-array gds-array abstract-array clock-arrivals-array
+views: gds-tile abstract-tile synth-array gds-array abstract-array liberty-array
 	python3 flow/views.py --tile $(TILE) --array $(ARRAY_OUT) --array-final $(ARRAY_FINAL) \
 	  --out $(VIEWS_OUT)
 	env FLOW_DIR=$(CURDIR)/flow HANDOFF_DB=$(ARRAY_OUT)/$(ARRAY_FINAL).odb \
@@ -23,6 +23,7 @@ views: gds-tile abstract-tile synth-array gds-array abstract-array clock-arrival
 	  openroad -exit -no_init -threads 1 flow/handoff_tables.tcl
 	python3 flow/liberty_arcs.py --ss $(ARRAY_OUT)/eca_array_ss.lib --ff $(ARRAY_OUT)/eca_array_ff.lib \
 	  --arrivals-ss $(ARRAY_OUT)/clock_arrivals_ss.txt --arrivals-ff $(ARRAY_OUT)/clock_arrivals_ff.txt \
+	  --tile-ss $(TILE_LIB) --tile-ff $(TILE_LIB_FF) \
 	  --out $(VIEWS_OUT)/eca_array_timing.rst
 
 # The committed LEF, Liberty, port and arc tables change only here, so that the

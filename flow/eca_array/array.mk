@@ -123,7 +123,7 @@ TILE_LIB_FF      ?= $(TILE_VIEWS)/eca_tile_ff.lib
 ARRAY_CORNERS     = $(ARRAY_COMMON) flow/eca_tile/corners.tcl
 ARRAY_VIEWS       = ARRAY_SDC=$(ARRAY_SDC) TILE_LIB=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF) $(ARRAY_LAYERS)
 
-.PHONY: cts-array route-array final-array eco-array eco-vt-array gds-array abstract-array clock-arrivals-array power-sources-array picture-route-array
+.PHONY: cts-array route-array final-array eco-array eco-vt-array gds-array abstract-array clock-arrivals-array liberty-array power-sources-array picture-route-array
 
 cts-array: $(ARRAY_CTS_FROM)-array
 	$(STAGE) cts $(ARRAY_OUT) \
@@ -214,7 +214,7 @@ eco-array: final-array
 	$(STAGE) eco_place $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/final.odb $(ARRAY_OUT)/final.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
 	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/clock_balance.tcl $(ARRAY_SCRIPTS)/eco_clock.tcl \
-	    $(ARRAY_SCRIPTS)/eco.tcl \
+	    $(ARRAY_SCRIPTS)/eco.tcl $(ARRAY_SCRIPTS)/corner_slack.tcl \
 	  --outputs $(ARRAY_OUT)/eco_place.odb $(ARRAY_OUT)/eco_place.def $(ARRAY_OUT)/eco_place_nets.txt \
 	    $(ARRAY_OUT)/eco_place_cells.txt -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) $(ECO_SETTINGS) \
@@ -225,7 +225,7 @@ eco-array: final-array
 	    $(ARRAY_SCRIPTS)/eco_route.sh $(ARRAY_SCRIPTS)/eco_hold.py $(ARRAY_SCRIPTS)/eco_scratch.tcl \
 	    $(ARRAY_SCRIPTS)/def_splice.py $(ARRAY_SCRIPTS)/eco_check.tcl $(ARRAY_SCRIPTS)/eco_corners.py \
 	    $(ARRAY_SCRIPTS)/eco_def.py $(ARRAY_SCRIPTS)/eco_route.tcl \
-	    $(ARRAY_SCRIPTS)/wire_changes.py \
+	    $(ARRAY_SCRIPTS)/wire_changes.py $(ARRAY_SCRIPTS)/corner_slack.tcl \
 	  --outputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.def $(ARRAY_OUT)/eco.v $(ARRAY_OUT)/eco.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) TILE_LEF=$(TILE_LEF) ECO_IN=eco_place ECO_OUT=eco \
 	    ECO_RELEASE_MAX_PINS=$(ECO_RELEASE_MAX_PINS) \
@@ -243,6 +243,7 @@ eco-vt-array: eco-array
 	$(STAGE) eco_vt $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/eco.odb $(ARRAY_OUT)/eco.spef $(ARRAY_SCRIPTS)/eco_common.tcl $(ARRAY_CORNERS) \
 	    $(ARRAY_SDC) $(TILE_LIB) $(TILE_LIB_FF) $(ARRAY_SCRIPTS)/clock_balance.tcl $(ARRAY_SCRIPTS)/eco_vt.tcl \
+	    $(ARRAY_SCRIPTS)/corner_slack.tcl \
 	  --outputs $(ARRAY_OUT)/eco_vt.odb $(ARRAY_OUT)/eco_vt.def $(ARRAY_OUT)/eco_vt.v $(ARRAY_OUT)/eco_vt.spef -- \
 	  env $(ARRAY_BASE) $(ARRAY_VIEWS) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
 	    ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_SETUP_STEP=$(ECO_VT_SETUP_STEP) \
@@ -266,13 +267,13 @@ abstract-array: $(ARRAY_FINAL_AT)
 	$(STAGE) abstract_ss $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_SDC) $(TILE_LIB) \
 	    $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/abstract.tcl \
-	  --outputs $(ARRAY_OUT)/eca_array.lef $(ARRAY_OUT)/eca_array_ss.lib -- \
+	  --outputs $(ARRAY_OUT)/eca_array.lef $(ARRAY_OUT)/timing_model_ss.lib -- \
 	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=SS TILE_LIB=$(TILE_LIB) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/abstract.tcl
 	$(STAGE) abstract_ff $(ARRAY_OUT) \
 	  --inputs $(ARRAY_OUT)/$(ARRAY_FINAL).odb $(ARRAY_OUT)/$(ARRAY_FINAL).spef $(ARRAY_SDC) $(TILE_LIB_FF) \
 	    $(ARRAY_COMMON) $(ARRAY_SCRIPTS)/abstract.tcl \
-	  --outputs $(ARRAY_OUT)/eca_array_ff.lib -- \
+	  --outputs $(ARRAY_OUT)/timing_model_ff.lib -- \
 	  env $(ARRAY_BASE) ARRAY_SDC=$(ARRAY_SDC) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=FF TILE_LIB=$(TILE_LIB_FF) \
 	  $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/abstract.tcl
 
@@ -293,6 +294,25 @@ clock-arrivals-array: abstract-array
 	  --outputs $(ARRAY_OUT)/clock_arrivals_ff.txt -- \
 	  env $(ARRAY_BASE) ARRAY_FINAL=$(ARRAY_FINAL) CORNER=FF TILE_LIB=$(TILE_LIB_FF) \
 	  ARRIVALS_OUT=$(ARRAY_OUT)/clock_arrivals_ff.txt $(ARRAY_OPENROAD) $(ARRAY_SCRIPTS)/clock_arrivals.tcl
+
+# The Liberty views: write_timing_model's arcs, with the clock tree path
+# arcs set to the earliest and latest clock pin measured above, the
+# registers inside the tiles included (clock_tree_arcs.py)
+.PHONY: liberty-array
+
+liberty-array: clock-arrivals-array
+	$(STAGE) liberty_ss $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/timing_model_ss.lib $(ARRAY_OUT)/clock_arrivals_ss.txt $(TILE_LIB) \
+	    $(ARRAY_SCRIPTS)/clock_tree_arcs.py flow/liberty_arcs.py \
+	  --outputs $(ARRAY_OUT)/eca_array_ss.lib -- \
+	  python3 $(ARRAY_SCRIPTS)/clock_tree_arcs.py --model $(ARRAY_OUT)/timing_model_ss.lib \
+	    --arrivals $(ARRAY_OUT)/clock_arrivals_ss.txt --tile $(TILE_LIB) --out $(ARRAY_OUT)/eca_array_ss.lib
+	$(STAGE) liberty_ff $(ARRAY_OUT) \
+	  --inputs $(ARRAY_OUT)/timing_model_ff.lib $(ARRAY_OUT)/clock_arrivals_ff.txt $(TILE_LIB_FF) \
+	    $(ARRAY_SCRIPTS)/clock_tree_arcs.py flow/liberty_arcs.py \
+	  --outputs $(ARRAY_OUT)/eca_array_ff.lib -- \
+	  python3 $(ARRAY_SCRIPTS)/clock_tree_arcs.py --model $(ARRAY_OUT)/timing_model_ff.lib \
+	    --arrivals $(ARRAY_OUT)/clock_arrivals_ff.txt --tile $(TILE_LIB_FF) --out $(ARRAY_OUT)/eca_array_ff.lib
 
 # Sign-off's drop analysis feeds each rail at its bumps, as written here
 # from the power grid.
@@ -358,9 +378,13 @@ picture-route-array: $(ARRAY_FINAL_AT)
 # reads the keep-out again on the array's final database.
 CHECK_LEVELS ?= tile array routed
 
+# The routed level reads the committed abstract of the array.
+ARRAY_LEF ?= views/eca_array.lef
+
 check-floorplan:
 	env $(ARRAY_BASE) $(ARRAY_LAYERS) CHECK_LEVELS="$(CHECK_LEVELS)" \
 	  TILE_PLACED_ODB=$(TILE_PLACED_ODB) ARRAY_PLACED_ODB=$(ARRAY_OUT)/place.odb \
 	  ARRAY_ROUTED_ODB=$(ARRAY_OUT)/$(ARRAY_FINAL).odb \
+	  POWER_SOURCES=$(POWER_SOURCES) ARRAY_LEF=$(ARRAY_LEF) \
 	  ARRAY_SETTINGS="flow/eca_array/array.mk $(ARRAY_SCRIPTS)/place.tcl $(ARRAY_SCRIPTS)/groute.tcl" \
 	  openroad -no_init -exit flow/check_floorplan.tcl

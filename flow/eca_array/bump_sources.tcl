@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 # Each bump pin sits on an M9 strap of its own net and stands for a 16 um
 # square pad centred on the pin. The supply enters at every strap of that
 # net under the pad, at the pad's centre line and 6 um either side of it.
+# The block pins that pdngen makes for stripe ends at the die edge have no
+# bump, so only the M9 pins of the pad's height are read.
 set pad_size  16.0
 set offsets   {-6.0 0.0 6.0}
 set half_pad  [expr {$pad_size / 2}]
@@ -36,7 +38,10 @@ foreach net_name {VDD VSS} {
   set points {}
   set bumps 0
   foreach bpin [[$block findBTerm $net_name] getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
+    set boxes [$bpin getBoxes]
+    set box [lindex $boxes 0]
+    if {[llength $boxes] != 1 || [[$box getTechLayer] getName] ne "M9"
+        || abs([um [$box yMax]] - [um [$box yMin]] - $pad_size) > 0.001} continue
     set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
     set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
     incr bumps

@@ -27,14 +27,23 @@ proc sink_kind {pin} {
   }
 }
 
+# Early and late arrival of each edge at every sink, by kind, from the
+# clock edge of the same sense at the clk port
 proc arrivals {pins} {
+  set waveform [[lindex [get_clocks clk] 0] waveform]
+  set edge_time [dict create rise [sta::time_sta_ui [lindex $waveform 0]] fall [sta::time_sta_ui [lindex $waveform 1]]]
   set table [dict create]
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "no rising clock arrival at [get_full_name $pin]"
+    set kind [sink_kind $pin]
+    foreach edge {rise fall} {
+      set early [get_property $pin arrival_min_$edge]
+      set late  [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no $edge clock arrival at [get_full_name $pin]"
+      }
+      dict lappend table "$kind $edge early" [expr {$early - [dict get $edge_time $edge]}]
+      dict lappend table "$kind $edge late" [expr {$late - [dict get $edge_time $edge]}]
     }
-    dict lappend table [sink_kind $pin] $arrival
   }
   return $table
 }
@@ -44,23 +53,28 @@ if {[llength $pins] == 0} {
   error "no register clock pins"
 }
 
-# The late arrival with the constraints' derates, then without them, which
-# is how write_timing_model measures its clock tree path arcs.
+# The arrivals with the constraints' derates, then without them, which is
+# how write_timing_model measures its clock tree path arcs.
 set derated [arrivals $pins]
 unset_timing_derate
 set plain [arrivals $pins]
 
+# One line for each derating, kind and edge: the sink count, the earliest
+# early arrival, and the mean and latest of the late arrivals
 set handle [open $::env(ARRIVALS_OUT) w]
 foreach {label table} [list ocv $derated plain $plain] {
   foreach kind {tile latch flop sram} {
-    if {![dict exists $table $kind]} {
-      error "no $kind sinks"
+    foreach edge {rise fall} {
+      if {![dict exists $table "$kind $edge late"]} {
+        error "no $kind sinks"
+      }
+      set early [dict get $table "$kind $edge early"]
+      set late  [dict get $table "$kind $edge late"]
+      set sum 0.0
+      foreach value $late { set sum [expr {$sum + $value}] }
+      puts $handle [format "%s %s %s %d %.2f %.2f %.2f" $label $kind $edge [llength $late] \
+        [tcl::mathfunc::min {*}$early] [expr {$sum / [llength $late]}] [tcl::mathfunc::max {*}$late]]
     }
-    set values [dict get $table $kind]
-    set sum 0.0
-    foreach value $values { set sum [expr {$sum + $value}] }
-    puts $handle [format "%s %s %d %.1f %.1f %.1f" $label $kind [llength $values] \
-      [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
   }
 }
 close $handle

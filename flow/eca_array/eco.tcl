@@ -35,8 +35,7 @@ set tile_hold_unc    [expr {double($::env(ECO_TILE_HOLD_UNCERTAINTY))}]
 set spine_port_hold_unc [expr {double($::env(ECO_SPINE_PORT_HOLD_UNCERTAINTY))}]
 
 puts "before the ECO:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+corner_slacks $::env(ARRAY_OUT)/final.odb $::env(ARRAY_OUT)/final.spef
 report_check_types -max_slew -violators > $reports/eco_drv_before.rpt
 
 set before [eco_snapshot]
@@ -44,9 +43,8 @@ remove_fillers
 global_route -start_incremental
 
 source $::env(FLOW_DIR)/eca_array/eco_clock.tcl
-puts "after the clock edits:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+puts "after the clock edits, an estimate with the split leaves unextracted:"
+puts [format "  setup at SS %.1f ps, hold at FF %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -33,6 +33,16 @@ proc eco_open {odb spef} {
   set_cell_choice
 }
 
+# Worst slacks of a written database, each corner in a session of its own
+# (corner_slack.tcl), as sign-off reads them
+proc corner_slacks {odb spef} {
+  foreach corner {SS FF} {
+    puts [exec env SLACK_CORNER=$corner SLACK_ODB=$odb SLACK_SPEF=$spef \
+            openroad -exit -no_init -threads 4 $::env(FLOW_DIR)/eca_array/corner_slack.tcl \
+            | grep " alone, " 2>@ stderr]
+  }
+}
+
 # Master and location of every cell before the edits, so that new, resized
 # and moved cells can be told apart afterwards.
 proc eco_snapshot {} {
@@ -118,7 +128,6 @@ proc eco_finish {before out_odb} {
   write_db $out_odb
   write_def $out.def
 
-  puts "after the edits (new and changed nets without parasitics):"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+  puts "after the edits, an estimate with new and changed nets unextracted:"
+  puts [format "  setup at SS %.1f ps, hold at FF %.1f ps" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 }

@@ -78,11 +78,15 @@ report_design_area
 foreach corner {ss ff} {
   puts [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/$::env(ECO_OUT)_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/$::env(ECO_OUT)_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::env(ECO_OUT)_drv.rpt
+
+# Slacks as sign-off reads them, one corner a session (corner_slack.tcl)
+foreach corner {SS FF} {
+  puts [exec env SLACK_CORNER=$corner SLACK_ODB=$out.odb SLACK_SPEF=$out.spef \
+          openroad -exit -no_init -threads 4 $::env(FLOW_DIR)/eca_array/corner_slack.tcl \
+          | grep " alone, " 2>@ stderr]
+}

@@ -17,7 +17,8 @@
 #     ECO_VT_SETUP_STEP for each step. The setup report of this two-corner
 #     session is not read after a swap: after replace_cell it read
 #     -2809.1 ps, where a fresh session on the written database, with both
-#     corners or with SS alone, reads +11.0 ps (array_eco_vt_1).
+#     corners or with SS alone, reads +11.0 ps (array_eco_vt_1). The slacks
+#     in the log come from such sessions, one a corner.
 #
 # It writes eco_vt.odb, .def and .v; eco_vt.spef is eco.spef, since every
 # net keeps its wires and its pins.
@@ -177,11 +178,12 @@ foreach item $todo {
 puts "hold: $fixed endpoints within the margin repaired, $left left"
 close $log
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_vt_drv.rpt
 
 write_db $::env(ARRAY_OUT)/eco_vt.odb
 write_def $::env(ARRAY_OUT)/eco_vt.def
 write_verilog $::env(ARRAY_OUT)/eco_vt.v
 file copy -force $::env(ARRAY_OUT)/eco.spef $::env(ARRAY_OUT)/eco_vt.spef
+
+puts "after the swaps:"
+corner_slacks $::env(ARRAY_OUT)/eco_vt.odb $::env(ARRAY_OUT)/eco_vt.spef

@@ -67,49 +67,46 @@ pdngen
 # Bump array
 # ----------------------------------------------------------------------------
 
-# Bumps sit on the M9 straps of their own net, as 16 um pads. Each rail has a
-# 40 um pitch over the SRAM cluster and elsewhere, with the VSS bumps offset
-# by half a pitch from the VDD bumps. The tiles draw about 3 W/mm2 at the
-# default activity, close to the cluster's 4.5, so a sparser array elsewhere
-# missed the drop limit.
-set bump_length    16.0
-set dense_pitch    40.0
-set sparse_pitch   40.0
-set cluster_margin 20.0
+# Bumps are 16 um pads on one lattice of 15 x 20 um, centred on the M9 and
+# M8 strap pattern. VSS takes the points whose column and row numbers are
+# both even, VDD those whose numbers are both odd, so each rail has a bump
+# every 30 um across and 40 um up and the VSS bumps sit half a pitch off the
+# VDD bumps both ways. The 15 um column step is an odd multiple of the 5 um
+# strap step, so every point of a rail falls on a strap of that rail. A
+# point is kept where its pad lies wholly inside the die. Its pin is the
+# strap's width under the pad.
+set bump_size    16.0
+set column_step  15.0
+set row_step     20.0
 
 set die [$block getDieArea]
 set die_width  [um [$die xMax]]
 set die_height [um [$die yMax]]
 
-set cluster_box {}
-foreach sram [instances_of fakeram_256x64] {
-  set box [$sram getBBox]
-  set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {$cluster_box eq {}} {
-    set cluster_box $corners
-  } else {
-    set cluster_box [list [expr {min([lindex $cluster_box 0], [lindex $corners 0])}] \
-                          [expr {min([lindex $cluster_box 1], [lindex $corners 1])}] \
-                          [expr {max([lindex $cluster_box 2], [lindex $corners 2])}] \
-                          [expr {max([lindex $cluster_box 3], [lindex $corners 3])}]]
-  }
-}
-lassign $cluster_box cluster_x0 cluster_y0 cluster_x1 cluster_y1
-
-proc strap_centres {net_name layer_name} {
-  set centres {}
+proc strap_boxes {net_name layer_name} {
+  set boxes {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
-      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      lappend boxes [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
     }
   }
-  return [lsort -integer -unique $centres]
+  return $boxes
 }
 
+# lattice centre, the middle of the outermost VSS straps
+set vss_columns [lmap box [strap_boxes VSS M9] {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+set vss_rows    [lmap box [strap_boxes VSS M8] {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]
+set centre_x [expr {([tcl::mathfunc::min {*}$vss_columns] + [tcl::mathfunc::max {*}$vss_columns]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$vss_rows] + [tcl::mathfunc::max {*}$vss_rows]) / 2}]
+puts [format "bump lattice centre (%.3f, %.3f) um, die centre (%.3f, %.3f) um" \
+  $centre_x $centre_y [expr {$die_width / 2}] [expr {$die_height / 2}]]
+
 set m9 [tech_layer M9]
-set half_width [expr {[dbu 2.0] / 2}]
-foreach net_name {VDD VSS} offset {0.0 0.5} {
+set half_size [expr {$bump_size / 2}]
+set columns [expr {int(ceil($die_width / $column_step))}]
+set rows    [expr {int(ceil($die_height / $row_step))}]
+foreach net_name {VSS VDD} parity {0 1} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -117,27 +114,30 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  set straps [strap_centres $net_name M9]
+  set straps [strap_boxes $net_name M9]
   set bumps 0
-  for {set row 0} {($row + $offset) * $dense_pitch < $die_height} {incr row} {
-    set y [expr {($row + $offset + 0.5) * $dense_pitch}]
-    if {$y + $bump_length / 2 > $die_height} continue
-    for {set column 0} {($column + $offset) * $dense_pitch < $die_width} {incr column} {
-      set x [expr {($column + $offset + 0.5) * $dense_pitch}]
-      set in_cluster [expr {$x > $cluster_x0 - $cluster_margin && $x < $cluster_x1 + $cluster_margin &&
-                            $y > $cluster_y0 - $cluster_margin && $y < $cluster_y1 + $cluster_margin}]
-      set step [expr {round($sparse_pitch / $dense_pitch)}]
-      set on_sparse [expr {$row % $step == 0 && $column % $step == 0}]
-      if {!$in_cluster && !$on_sparse} continue
+  for {set row -$rows} {$row <= $rows} {incr row} {
+    if {($row & 1) != $parity} continue
+    set y [expr {$centre_y + $row * $row_step}]
+    if {$y - $half_size < 0 || $y + $half_size > $die_height} continue
+    for {set column -$columns} {$column <= $columns} {incr column} {
+      if {($column & 1) != $parity} continue
+      set x [expr {$centre_x + $column * $column_step}]
+      if {$x - $half_size < 0 || $x + $half_size > $die_width} continue
 
-      # nearest strap of this net
-      set best {}
-      foreach centre $straps {
-        if {$best eq {} || abs($centre - [dbu $x]) < abs($best - [dbu $x])} { set best $centre }
+      set strap {}
+      foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        if {abs(($x0 + $x1) / 2 - $x) < 0.001 && $y - $half_size >= $y0 && $y + $half_size <= $y1} {
+          set strap $box
+        }
+      }
+      if {$strap eq {}} {
+        error [format "%s: no strap under the bump at (%.3f, %.3f) um" $net_name $x $y]
       }
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m9 [expr {$best - $half_width}] [dbu [expr {$y - $bump_length / 2}]] \
-        [expr {$best + $half_width}] [dbu [expr {$y + $bump_length / 2}]]
+      odb::dbBox_create $bpin $m9 [dbu [lindex $strap 0]] [dbu [expr {$y - $half_size}]] \
+        [dbu [lindex $strap 2]] [dbu [expr {$y + $half_size}]]
       $bpin setPlacementStatus FIRM
       incr bumps
     }
