@@ -12,8 +12,9 @@ read_array_libraries $corner
 read_db $::env(ARRAY_OUT)/$::env(ARRAY_FINAL).odb
 
 # The views are written without set_driving_cell, because write_timing_model
-# would count the clock port's driver into every arc. The derates stay, so
-# that the SRAM arcs keep their 10%.
+# would count the clock port's driver into every arc. write_timing_model
+# sets the derates aside while it measures, so the views carry none: a model
+# written after unset_timing_derate is the same file.
 set file [open $::env(ARRAY_SDC)]
 set sdc_text [read $file]
 close $file
