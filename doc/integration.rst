@@ -17,9 +17,10 @@ ports, packet formats and ordering rules are those of the Silkweed-ECA
 Interface Datasheet, and its timing targets those of the Silkweed-ECA
 Specification, section 11.
 
-The views are those of release 1.2, built by one ``make signoff`` from a
-clean checkout of commit 7ee1bb7 (array_signoff_clean_2,
-runs/release_1_2.rst). The array's views come from the last stage of its
+The views are those of round 1.3 on main, which is not yet released
+(release 1.2 is the current release). They were built by one ``make
+signoff`` from a clean checkout of commit e0b1437 (array_signoff_clean_3,
+runs/eca_array_handoff.rst) and committed in f1fb2c4. The array's views come from the last stage of its
 ECO (eco_vt) on the array routed in that run. The tile was rebuilt in the
 same run, and its views equal those of tile_final_2 (commit 0e51f97), which
 are the committed ones. The figures of section 8 name the run they come
@@ -38,8 +39,12 @@ views just built. The views are given in the following table.
 =========  =======  =========  ================================================
 View       Level    Corner     Generator
 =========  =======  =========  ================================================
-LEF        array    --         flow/eca_array/abstract.tcl (make abstract-array)
-Liberty    array    SS, FF     flow/eca_array/abstract.tcl, one session a corner
+LEF        array    --         flow/eca_array/abstract.tcl (make abstract-array),
+                               keep-out open on M1 to M4
+Liberty    array    SS, FF     flow/eca_array/abstract.tcl, one session a corner,
+                               clock tree path arcs set by
+                               flow/eca_array/clock_tree_arcs.py
+                               (make liberty-array)
 GDS        array    --         flow/eca_array/gds.sh (make gds-array), tile merged
 Netlist    array    --         flow/eca_array/eco_vt.tcl (make eco-vt-array)
 SPEF       array    SS and FF  flow/eca_array/eco_route.tcl (make eco-array),
@@ -73,9 +78,13 @@ holds an empty cell of that name, which the chip's stream must fill or
 leave as a black box.
 
 The Liberty views are written without a driving cell on the inputs, so that
-the clock port's driver is not counted into every arc. The array's views
-keep the 5% derates of its constraints and the 10% of the SRAM arcs. The
-tile's views carry no derates, because the array applies its own to them.
+the clock port's driver is not counted into every arc. write_timing_model
+sets the derates of the constraints aside while it measures: an SS model
+of the release 1.2 array written with them and one written after
+``unset_timing_derate`` are the same file. The arcs of both levels
+therefore carry no derate, neither the 5% OCV nor the 10% of the SRAM
+arcs, and the chip's timer applies its own. No port of the array has a
+path through an SRAM.
 
 3. Reset
 ========
@@ -169,13 +178,41 @@ The array is fed only at bumps on its M9 straps. M8 (horizontal) and M9
 (vertical) carry VDD and VSS in straps 2 um wide, each rail at a pitch of
 10 um, and are reserved for power. Below them the array's grid uses M7 at
 10.8 um, M6 at 5.4 um (joined to the tiles' M5 straps over each tile), M5 at
-2.7 um and M1 and M2 rails in the spine. Each rail has a 16 um bump every
-40 um in both directions, and the VSS bumps are offset by half a pitch from
-the VDD bumps. The bump positions are given in section 8.1.
+2.7 um and M1 and M2 rails in the spine.
 
-The LEF gives each rail 102 M9 ports, one under each bump, and one further
-port that holds the stripe ends of M1, M2, M6 and M8 at the die edge. The
-chip connects the M9 ports only.
+The bumps are 16 um pads on one lattice of 15 um columns and 20 um rows,
+centred on the strap pattern at (332.5, 132.5) um, which is 0.02 um left of
+and 0.75 um below the die centre. VSS takes the lattice points whose column
+and row numbers are both even, VDD those whose numbers are both odd. Each
+rail thus has a bump every 30 um across and 40 um up, and the VSS bumps sit
+half a pitch off the VDD bumps in both directions. Each point falls on an
+M9 strap of its own rail, because the straps of the two rails alternate
+every 5 um and the column step is three times that. A point is kept where
+its pad lies wholly inside the die. The bumps are given in the following
+table.
+
+====  =====  ==============  ===========  =============  ==============
+Rail  Bumps  Columns (x)     Rows (y)     Nearest edge   Margin
+====  =====  ==============  ===========  =============  ==============
+VDD   132    22, 17.5 to     6, 32.5 to   west, east     9.50, 9.46 um
+             647.5 um        232.5 um
+VSS   147    21, 32.5 to     7, 12.5 to   south, north   4.50, 5.99 um
+             632.5 um        252.5 um
+====  =====  ==============  ===========  =============  ==============
+
+The margin is the distance from the pad's edge to the die edge. For the
+chip, the VDD bumps of an array placed in R0 with its lower left corner at
+(x0, y0) stand at (x0 + 17.5 + 30i, y0 + 32.5 + 40j) um and the VSS bumps
+at (x0 + 32.5 + 30i, y0 + 12.5 + 40j) um. Arrays in R0 whose corners differ
+by multiples of 30 um across and 40 um up share one bump lattice, for
+example side by side at a pitch of 690 um (25.0 um between dies) and one
+above the other at 280 um (13.5 um between dies). A mirrored array moves
+the lattice by twice the offset of its centre from the die centre
+(0.04 um for MY, 1.49 um for MX), so the arrays are placed in R0.
+
+The LEF gives VDD 132 and VSS 147 M9 ports, one under each bump, and each
+rail one further port that holds the stripe ends of M1, M2, M6 and M8 at
+the die edge. The chip connects the M9 ports only.
 
 The static drop on each rail is limited to 3% of the supply from the bumps
 to the cells. The tile takes 0.4% of it and the top level 2.6%, because the
@@ -190,10 +227,14 @@ y = 133.25 um from the lower left corner in R0), so it spans x = 255.98 to
 275.98 um and y = 123.25 to 143.25 um, in the spine between tiles 2 and 8.
 It holds no cells of the array and no wiring on M1 to M4, while the
 array's signal wires (M5 to M7) and supply straps (M5 to M9) pass over it.
-The project's floorplan check reads the box again on the array's final
-database (``make check-floorplan``, routed keep-out). In the release 1.2
-array it holds no cell and no signal or supply shape on M1 to M4, and 171
-signal shapes of M5 and M6.
+The LEF leaves the box open on M1 to M4 and obstructs the rest of the die
+on those layers with four rectangles around it. On the implant layers and
+on M5 to M9 it obstructs the whole die. The project's floorplan check reads
+the box again on the array's final database and in the committed LEF
+(``make check-floorplan``, routed keep-out and LEF keep-out). In the
+round 1.3 array the box holds no cell and no signal or supply shape on
+M1 to M4, and 167 signal shapes of M5 and M6, and the LEF's M1 to M4
+obstructions cover exactly the die less the box.
 
 8. Measured Figures
 ===================
@@ -205,56 +246,77 @@ The die size, the signal pins, the bumps and the keep-out (its placement
 blockage and the layers of its routing obstructions) of the routed array
 are read from its database by flow/handoff_tables.tcl and given in the
 following tables, which ``make views`` regenerates with every routed array
-(the release 1.2 array at present). Pin positions are the pin centres along
+(the round 1.3 array at present). Pin positions are the pin centres along
 the edge, and bump positions the centres of the M9 ports, from the lower
 left corner of the die in R0. Pins of one side are interleaved where the
-ranges overlap, and the bumps stand in rows and columns 40 um apart.
+ranges overlap. The bumps of each rail stand in columns 30 um apart and
+rows 40 um apart (section 6).
 
 .. include:: ../views/eca_array_tables.rst
-
-The VSS columns stand at 42.5 to 642.5 um, and the last one on the strap
-nearest to x = 680 um, which is at 662.5 um, 2.46 um inside the east edge.
-A 16 um pad there reaches 5.5 um past the die, and the east VDD column
-0.5 um.
 
 8.2 Clock and Port Arcs
 -----------------------
 
-The clock arrivals and the port arcs of the release 1.2 array are given in
+The clock arrivals and the port arcs of the round 1.3 array are given in
 the following tables, which ``make views`` generates from the array's
 Liberty views and from a timing session of the routed array at each corner
-alone (flow/eca_array/clock_arrivals.tcl). Arrivals are late rise
-arrivals from the ``clk`` pin, given as the earliest to the latest sink,
-with the mean in parentheses, without derates and with the 5% OCV of the
-constraints. Each tile clocks its own registers 171.0 to 242.9 ps after
-its ``clk`` pin at SS (103.5 to 141.3 ps at FF), as its own Liberty
-states. Port arcs are the worst entry of each group, outputs at 5.76 fF.
+alone (flow/eca_array/clock_arrivals.tcl). For each kind of sink the
+arrivals of the rising edge are given from the earliest early arrival to the
+latest late arrival, with the mean late arrival in parentheses, without
+derates and with the 5% OCV of the constraints. The tile registers are
+those inside the tiles, clocked after their tile's ``clk`` pin by the
+tile's own clock tree path arcs (171.0 to 219.0 ps at SS for the rising
+edge). The Liberty and clock pin rows give the rising and the falling edge.
+Port arcs are the worst entry of each group, outputs at 5.76 fF.
 Constraints count from the edge at the ``clk`` pin. A negative setup lets
 the data arrive that long after the edge, and the hold time is the time
 after the edge for which the data must stay.
 
 .. include:: ../views/eca_array_timing.rst
 
-The clock tree path arcs that write_timing_model puts in the views do not
-bound the sinks at FF. There the maximum (333.0 ps) equals the latest tile
-``clk`` pin without derates, and the top's flops and SRAMs are clocked up
-to 133 ps later. At SS the maximum equals the latest SRAM clock pin. A chip
-tree should be balanced to the arrivals in the table, not to these arcs.
-The setup and hold arcs of the ports carry the clock latency of the
-registers behind each port, so the ports are timed correctly from the
-views. With a copy of the FF view whose two clock tree path arcs were
-raised by 300 ps, OpenSTA gave the same port slacks as with the view
-itself, so the arcs serve only to balance a tree.
+The clock tree path arcs bound every register and macro clock pin of the
+array, the registers inside the tiles included, at both edges. The minimum
+is the earliest tile ``clk`` pin and the maximum the latest SRAM clock pin,
+at both corners. The registers inside the tiles come within 39.0 ps of it
+at SS and 26.6 ps at FF. ``make views`` fails when an arc differs from the
+bound of the arrivals by more than 0.5 ps.
 
-The sign-off run (array_signoff_clean_2) puts the mean arrival at the
-block's registers, from which the port budgets count, at 726.3 ps at SS,
-541.2 ps at TT and 438.1 ps at FF. Flat timing of the whole hierarchy in
-the same run gives an insertion delay of 501.0 to 830.8 ps and a skew of
-329.8 ps at SS, and 300.9 to 515.5 ps and 214.7 ps at FF. Its earliest
-register is a lockup latch (tiles[7].scan_lockup[0]) and its latest a flop
-inside tile 0. Hold times of 280 to 570 ps at the inputs follow from the
-clock's insertion in the array. A chip tree that clocks the flops on these
-ports near the array's mean register arrival meets them.
+write_timing_model does not give these arcs. Like ``report_clock_latency
+-include_internal_latency``, it picks the sink whose network latency plus
+its own Liberty clock tree path is latest (or earliest), but it writes only
+the network part. At FF the latest sink is then tile 0's ``clk`` pin, and
+the arc lost the 135.7 ps by which the tile clocks its registers after the
+pin. OpenSTA's report on the release 1.2 array at FF reads as follows.
+
+::
+
+    rise -> rise
+        min     max
+        0.0     0.0 source latency
+      298.0         network latency tiles[7].scan_lockup[0].lockup.latch/CLK
+              333.0 network latency tiles[0].tile/clk
+        0.0   135.7 internal clock latency
+    ---------------
+      298.0   468.6 latency
+
+The model's arcs were 298.0 and 333.0 ps. Its minimum is also not the
+earliest pin, because the early arrival at a tile ``clk`` pin (282.0 ps) is
+earlier than the lockup latch it picks. The arcs are therefore set from the
+measured arrivals by flow/eca_array/clock_tree_arcs.py. The setup and hold
+arcs of the ports carry the clock latency of the registers behind each
+port, so the ports are timed correctly from the views. With a copy of the
+release 1.2 FF view whose two clock tree path arcs were raised by 300 ps,
+OpenSTA gave the same port slacks as with the view itself, so the arcs
+serve to balance a chip tree.
+
+The ECO's extraction in the same run puts the mean arrival at the block's
+registers, from which the port budgets count, at 724.3 ps at SS and
+437.1 ps at FF. Flat timing of the whole hierarchy in the same run gives an
+insertion delay of 495.6 to 864.5 ps and a skew of 369.0 ps at SS, and
+296.9 to 539.6 ps and 242.6 ps at FF. Hold
+times of 280 to 570 ps at the inputs follow from the clock's insertion in
+the array. A chip tree that clocks the flops on these ports near the
+array's mean register arrival meets them.
 
 8.3 Scan Chains
 ---------------
@@ -289,9 +351,11 @@ The drops and power are given in the following table.
 =========================  ==========================  ============  ==================
 Quantity                   Measured                    Limit         Run
 =========================  ==========================  ============  ==================
-Static drop, top level     1.01% VDD, 0.97% VSS        2.6% a rail   array_signoff_clean_2
+Static drop, top level     0.81% VDD, 0.90% VSS        2.6% a rail   round 1.3 release-bar
+                                                                     run (f1fb2c4)
 Static drop, tile          0.12% (0.85 mV)             0.4% a rail   tile_final_2
-Power, sustained workload  143.0 mW (estimate)         none          array_signoff_clean_2
+Power, sustained workload  143.1 mW (estimate)         none          round 1.3 release-bar
+                                                                     run (f1fb2c4)
 Power, routed workload TT  119.5 mW (estimate)         none          array_signoff_clean_2,
                                                                      make workload-routed
 Power of one tile          5.41 mW                     none          tile_final_2
@@ -301,10 +365,13 @@ The first power figure is the sign-off command's, the second that of the
 routed netlists' own workload activity; both count the SRAMs from their
 typical-only view.
 
-The drop analysis of the top level feeds each rail at three points under
-each bump, 308 a rail. Of these, 306 lie under the 102 bumps of section 8.1
-and two at the north-east corner under the edge port of section 6, where
-the chip has no bump.
+The drop analysis of the top level feeds each rail on the M9 strap under
+each bump, at the pad's centre line and 6 um either side of it, and at no
+other place: 396 points for VDD and 441 for VSS
+(signoff/eca_array.power.toml, written from the power grid by
+flow/eca_array/bump_sources.tcl). The floorplan check fails on a pad that
+reaches past the die and on a feed point without a pad of its rail above
+it.
 
 9. Estimates
 ============
@@ -317,8 +384,8 @@ Figure                                Resting on
 ====================================  ===============================================
 SRAM access, about 240 ps             typical arcs with a 10% derate at SS and FF
 Array setup and hold on SRAM paths    the same arcs (the worst response path from the
-                                      SRAM outputs has 91.0 ps of setup slack at SS
-                                      in array_signoff_clean_2, flat timing,
+                                      SRAM outputs has 114.5 ps of setup slack at SS
+                                      in array_signoff_clean_3, flat timing,
                                       runs/crossbar_slack.rst)
 Liberty clock tree paths              the SRAM clock pins among the sinks, whose
                                       capacitance is the typical view's
@@ -330,21 +397,16 @@ Top-level drop, array power           5 mW for each SRAM, the specification's fi
 
 The block is signed off only when its sign-off run ends in SIGNOFF PASS,
 and it is not signed off while the sign-off pending list (signoff/pending)
-has rows. The list is empty, and the clean-checkout run of release 1.2
-ended in SIGNOFF PASS at both levels with every project check passing.
-Its margins are setup +13.4 ps at SS and hold +4.2 ps at FF, in sign-off
-and in flat timing, slew 286.9 ps at SS against 320 ps and clock slew
-46.4 ps at TT against 60 ps (runs/release_1_2.rst).
+has rows. The list is empty. Release 1.2 is signed off
+(runs/release_1_2.rst). The round 1.3 build passed every check of both
+levels' sign-off runs and every project check except those named in
+runs/eca_array_handoff.rst, section 7, with setup +17.4 ps at SS and hold
++4.0 ps at FF in sign-off and flat timing. Round 1.3 is released only after
+a clean-checkout ``make signoff`` of one commit passes at both levels.
 
 The hand-off has the following open items of its own, which are not rows of
 that list.
 
-* The abstract LEF obstructs M1 to M9 over the whole die, the keep-out
-  included, so a tool that places the sensor inside the array needs that
-  obstruction cut back on M1 to M4 around the box.
-* Two feed points of each rail in the top-level drop analysis have no bump
-  under them (section 8.4), and the east bump columns reach past the die
-  edge.
-* The array's GDS holds the SRAM as an empty cell (section 2).
-* The clock tree path arcs of the array's FF Liberty view understate the
-  latest sink by 133 ps (section 8.2).
+* The array's GDS holds the SRAM as an empty cell (section 2), because the
+  kit provides no layout for fakeram_256x64.
+* The Liberty views of both levels carry no derate (section 2).

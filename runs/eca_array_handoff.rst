@@ -168,3 +168,97 @@ reasoning that the routed array would not change. The LEF and the pin and
 bump tables came out equal to those of the clean-checkout run, the Liberty
 views and the clock table did not, because the tree stage mirrored two
 cells differently. Commit f1fb2c4 holds the views of that run.
+
+7. Clean-Checkout Run
+=====================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+e0b1437 with an empty build folder and HOME (array_signoff_clean_3), from
+18:41. Its stage times are given in the following table beside release
+1.2's.
+
+============================  ==============  ==============
+Stage                         e0b1437         7ee1bb7 (1.2)
+============================  ==============  ==============
+Array tree (cts)              767 s           550 s
+Array global route            4,798 s         2,872 s
+Array detailed route          3,800 s         2,907 s
+Array ECO, route              1,432 s         986 s
+Array built to views          3 h 28 min      2 h 26 min
+============================  ==============  ==============
+
+The global route repaired more (36 setup endpoints after hold repair,
+against 26) and ended at -49.1 ps of setup on its own estimate, where
+release 1.2's ended at +5.1 ps. The detailed route read -3.9 ps of setup
+and -8.7 ps of hold at FF, against -3.6 and -16.3 ps, and the ECO touched
+353 cells and 712 nets (244 and 480 in 1.2), held 60,790 nets and
+extended 107 line ends. The router's check of the splice left 10 markers
+on 4 spliced nets. The ECO's stages read as follows, each database at one
+corner a session.
+
+::
+
+    eco_place   SS alone, final.odb:  setup -3.9 ps (TNS -3.9 ps), hold -0.6 ps (TNS -1.0 ps)
+                FF alone, final.odb:  setup 312.6 ps (TNS 0.0 ps), hold -8.7 ps (TNS -224.4 ps)
+    eco         SS alone, eco.odb:    setup 17.4 ps (TNS 0.0 ps), hold 10.3 ps (TNS 0.0 ps)
+                FF alone, eco.odb:    setup 312.2 ps (TNS 0.0 ps), hold 3.9 ps (TNS 0.0 ps)
+    eco_vt      SS alone, eco_vt.odb: setup 17.4 ps (TNS 0.0 ps), hold 10.3 ps (TNS 0.0 ps)
+                FF alone, eco_vt.odb: setup 312.2 ps (TNS 0.0 ps), hold 4.1 ps (TNS 0.0 ps)
+
+The tile's sign-off run passed (SIGNOFF PASS, 27 checks), as did the
+tile's scan check, the four-state reset check and the latency bounds.
+Flat timing passed with setup +17.41 ps at SS and hold +4.00 ps at FF, and
+every crossbar entry is positive (worst +24.6 ps, tiles 3 and 10,
+runs/crossbar_slack.rst). The floorplan check passed, with the bump,
+drop-source and LEF keep-out checks. The array's sign-off run failed its
+rebuilt check on the two Liberty views (section 6), as expected once the
+routed array had changed.
+
+Two faults of the run's handling stand against it. The release-bar runs
+below were started in a second clone at f1fb2c4 whose build folder was a
+link to this run's, and ``make picture-array picture-route-array`` was run
+there. Each stage's record holds its command line, which names the clone's
+own flow folder, so that make ran the array's floorplan, grid, placement,
+stitch and tree stages again in the shared folder, and the run's own
+``make scan-check-array`` step then did the same. That step was stopped
+(exit 143) in its tree stage. The databases from global route to eco_vt,
+the netlist, SPEF and GDS were not touched (their times precede the
+reruns). The scan check was run by hand on build/eca_array/eco_vt.v with
+the chain file, which equals release 1.2's, and passed on all eight chains
+(300 bits each). The extra stages also took memory, and the kernel killed
+the router check of the release-bar array run (openroad exit -9). Second,
+neither clone stood beside the locked limits, so the lock check of both
+levels found nothing to compare (N/A).
+
+8. Release-Bar Runs at f1fb2c4
+==============================
+
+``signoff run --release`` ran at each level in the clone at f1fb2c4 on the
+same build. The tile's run ended in SIGNOFF PASS (28 checks). The array's
+run ended in SIGNOFF FAIL on the routing check alone, whose router was
+killed for memory. Every other check passed, rebuilt and record included.
+Its figures are given in the following table beside release 1.2's.
+
+================================  ==============  ==============  ==============
+Figure                            Margin          Round 1.3       Release 1.2
+================================  ==============  ==============  ==============
+Setup, SS (sign-off)              +10 ps          +17.41 ps       +13.40 ps
+Hold, FF (sign-off)               +3 ps           +4.06 ps        +4.17 ps
+Setup, SS (flat timing)           +10 ps          +17.41 ps       +13.40 ps
+Hold, FF (flat timing)            +3 ps           +4.00 ps        +4.17 ps
+Slew, SS                          304 ps          299.5 ps        286.9 ps
+Clock slew, TT                    57 ps           47.3 ps         46.4 ps
+Port skew, SS                     55.6 ps         28.1 ps         31.7 ps
+Crossbar table, worst entry       above 0         +24.6 ps        +39.03 ps
+Routed workload                   570 cycles      not read    570 cycles
+Power, TT, sign-off               none            143.08 mW       143.01 mW
+IR drop, VDD / VSS                2.6%            0.81% / 0.90%   1.01% / 0.97%
+Cell area                         none            7,649 um2       7,606 um2
+Wire length                       none            825,349 um      821,610 um
+Mutants, all / control            85% / 70%       90% / 95%       93% / 95%
+================================  ==============  ==============  ==============
+
+Round 1.3 is not released. It needs a clean-checkout ``make signoff`` of
+one commit whose committed views are those of its own build, run alone on
+the machine from a clone that stands beside the locked limits, then the
+release runs on that build.

@@ -96,3 +96,7 @@ array_eco_9,eca_array,eco,13.3,0.0,-2.8,,0,,8895e69
 array_signoff_2,eca_array,signoff,13.3,0.0,4.2,,0,7606,fdeb6d4
 array_eco_10,eca_array,eco,13.4,0.0,-3.4,,0,,7ee1bb7
 array_signoff_clean_2,eca_array,signoff,13.4,0.0,4.2,0,0,7606,7ee1bb7
+array_place_10,eca_array,place,,,,,,,e0b1437
+array_groute_16,eca_array,groute,-49.1,-99.1,3.7,0,,,e0b1437
+array_final_7,eca_array,final,-3.9,-3.9,-8.7,,0,,e0b1437
+array_eco_11,eca_array,eco,17.4,0.0,3.9,,10,,e0b1437
