@@ -356,7 +356,7 @@ Static drop, top level     0.81% VDD, 0.90% VSS        2.6% a rail   round 1.3 r
 Static drop, tile          0.12% (0.85 mV)             0.4% a rail   tile_final_2
 Power, sustained workload  143.1 mW (estimate)         none          round 1.3 release-bar
                                                                      run (f1fb2c4)
-Power, routed workload TT  119.5 mW (estimate)         none          array_signoff_clean_2,
+Power, routed workload TT  119.6 mW (estimate)         none          array_signoff_clean_3,
                                                                      make workload-routed
 Power of one tile          5.41 mW                     none          tile_final_2
 =========================  ==========================  ============  ==================

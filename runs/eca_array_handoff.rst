@@ -206,13 +206,31 @@ corner a session.
                 FF alone, eco_vt.odb: setup 312.2 ps (TNS 0.0 ps), hold 4.1 ps (TNS 0.0 ps)
 
 The tile's sign-off run passed (SIGNOFF PASS, 27 checks), as did the
-tile's scan check, the four-state reset check and the latency bounds.
+tile's scan check, the four-state reset check, the latency bounds and the
+sustained workload on the routed netlists (570 cycles a batch, 119.6 mW at
+TT).
 Flat timing passed with setup +17.41 ps at SS and hold +4.00 ps at FF, and
 every crossbar entry is positive (worst +24.6 ps, tiles 3 and 10,
 runs/crossbar_slack.rst). The floorplan check passed, with the bump,
-drop-source and LEF keep-out checks. The array's sign-off run failed its
-rebuilt check on the two Liberty views (section 6), as expected once the
-routed array had changed.
+drop-source and LEF keep-out checks. The array's sign-off run passed 28
+checks, routing, drop (0.81% VDD, 0.90% VSS) and DRC among them, and failed
+its rebuilt check on the two Liberty views (section 6), as expected once the
+routed array had changed. With --record it wrote its figures to
+runs/signoff.csv, which is committed. The run ended with exit 2 after
+4 h 49 min, and its largest process used 22.2 GB (release 1.2: 3 h 13 min,
+22.3 GB). Its summary read as follows.
+
+::
+
+    pass signoff eca_tile     exit 0    SIGNOFF PASS eca_tile: 27 passed
+    pass scan chains, tile    exit 0
+    pass four-state reset     exit 0
+    pass latency bounds       exit 0
+    FAIL signoff eca_array    exit 1    SIGNOFF FAIL eca_array: 28 passed; failed: rebuilt
+    pass flat timing          exit 0    PASS  flat timing
+    pass routed workload      exit 0
+    FAIL scan chains, array   exit 143
+    pass floorplan            exit 0    PASS
 
 Two faults of the run's handling stand against it. The release-bar runs
 below were started in a second clone at f1fb2c4 whose build folder was a

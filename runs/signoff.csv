@@ -1,17 +1,17 @@
 name,figure,value
 eca_array,bench_batch_cycles,570
-eca_array,cell_area_um2,7605.99
+eca_array,cell_area_um2,7649.13
 eca_array,core_area_um2,177204
 eca_array,die_area_um2,177204
 eca_array,excepted_endpoints,0
 eca_array,exceptions,2
-eca_array,hold_slack_ns,0.004167
+eca_array,hold_slack_ns,0.00406
 eca_array,period_ns,1.111
-eca_array,power_mw,143.011
-eca_array,setup_slack_ns,0.013397
+eca_array,power_mw,143.079
+eca_array,setup_slack_ns,0.01741
 eca_array,synth_cells,43883
 eca_array,timed_endpoints,29984
-eca_array,wire_length_um,821611
+eca_array,wire_length_um,825349
 eca_tile,bench_batch_cycles,570
 eca_tile,cell_area_um2,4709.51
 eca_tile,core_area_um2,7701.77
