@@ -276,7 +276,14 @@ Wire length                       none            825,349 um      821,610 um
 Mutants, all / control            85% / 70%       90% / 95%       93% / 95%
 ================================  ==============  ==============  ==============
 
+A release run accepts no --only, so the router check was not run again at
+the release bar. The sign-off run of section 7 passed it at its own bar on
+the same database.
+
 Round 1.3 is not released. It needs a clean-checkout ``make signoff`` of
 one commit whose committed views are those of its own build, run alone on
-the machine from a clone that stands beside the locked limits, then the
-release runs on that build.
+the machine from a clone that stands beside the locked limits and with a
+build folder of its own, then the release runs on that build. A build
+folder serves one checkout only: each stage's record holds its command
+line, which names the checkout's flow folder, so another checkout reruns
+every stage in it.
