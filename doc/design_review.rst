@@ -16,9 +16,9 @@ the fix now in the design and the test or run that covers it.
 The findings are listed in the following table. Bench runs are those of the
 top-level testbench, named by their ``+test`` argument, and the bench check is
 the sign-off command's, which runs them on the RTL and the routed netlists.
-Every row is closed. The round 1.3 runs are the sign-off runs of the
-clean-checkout build of commit e0b1437 (array_signoff_clean_3) and the
-release-bar runs on that build at commit f1fb2c4 (runs/eca_array_handoff.rst).
+Every row is closed. The release 1.3 runs are the release-bar sign-off
+runs and the project checks of the clean-checkout ``make signoff`` of commit
+6f3eb09 (array_signoff_clean_4, runs/release_1_3.rst).
 DR-19 to DR-25 come from the review of the change after the first routed array
 (read and lane registers in the counter fetch, lockup latches in the RTL),
 worked against the requirements and the changed specification alone.
@@ -41,7 +41,7 @@ worked against the requirements and the changed specification alone.
      - Every fixed-latency unit is four stages deep and writes at S7, seven
        cycles after its select.
      - Closed. The write_mix run and the write-port assertion pass in the bench
-       check of the round 1.3 sign-off runs, on the RTL and the routed
+       check of the release 1.3 sign-off runs, on the RTL and the routed
        netlists.
    * - DR-2
      - The swap waited until the gather had taken every score, at one a
@@ -52,7 +52,7 @@ worked against the requirements and the changed specification alone.
        parity for each word. Done means that all threads have ended, and the
        buffer drains during the next batch.
      - Closed. The workload run (OUTs last) gives ``FIGURE batch_cycles`` 570
-       at 12 tiles and the stalls run passes, in the round 1.3 bench check and
+       at 12 tiles and the stalls run passes, in the release 1.3 bench check and
        on the routed netlists (make workload-routed).
    * - DR-3
      - BATCH n+1, CODE, BATCH n+2 arrive while batch n runs. After the swap,
@@ -62,7 +62,7 @@ worked against the requirements and the changed specification alone.
      - serious
      - Done carries the parity of the finished batch, and batch control
        counts a tile as done only for the current batch.
-     - Closed. The code_seq run passes in the round 1.3 bench check.
+     - Closed. The code_seq run passes in the release 1.3 bench check.
    * - DR-4
      - A one-cycle pulse on rst_n resets the top at edge 3 only and the
        tiles at edge 4 only. A request launched at edge 3 lands in a running
@@ -72,7 +72,7 @@ worked against the requirements and the changed specification alone.
      - A reset stretcher holds the internal reset for at least eight cycles
        after rst_n is sampled high, so the reset windows of the top and the
        tiles overlap.
-     - Closed. The reset_pulse and reset_busy runs pass in the round 1.3 bench
+     - Closed. The reset_pulse and reset_busy runs pass in the release 1.3 bench
        check.
    * - DR-5
      - The kit's model of fakeram_256x64 ORs each write into the old word.
@@ -82,7 +82,7 @@ worked against the requirements and the changed specification alone.
      - The project simulates the macro with its own overwrite model, named
        as the macro's model in the sign-off configuration.
      - Closed. The workload run (eight batches, each half reused four times,
-       every score checked) passes with the overwrite model in the round 1.3
+       every score checked) passes with the overwrite model in the release 1.3
        bench check.
    * - DR-6
      - Eight SRAMs at 5 mW put 40 mW into about 107 x 84 um (4.5 W/mm2).
@@ -92,7 +92,7 @@ worked against the requirements and the changed specification alone.
      - The limit is split into 0.4% for the tile and 2.6% for the top, and
        the cluster is fed from M8 and M9 straps with bumps at most 40 um
        apart.
-     - Closed. The sign-off IR check of round 1.3 feeds each rail only under
+     - Closed. The sign-off IR check of release 1.3 feeds each rail only under
        its bumps, 30 x 40 um apart (Integration Notes, section 6), and reads
        0.90% on the worse rail against 2.6% at the top and 0.4% in the tile.
    * - DR-7
@@ -103,7 +103,7 @@ worked against the requirements and the changed specification alone.
      - The spine height and the lane between the SRAM rows are derived from
        the cut through the cluster (specification, section 7.2).
      - Closed. The array's global route has no overflow (array_groute_15,
-       runs/eca_array_first_route.rst), and the round 1.3 build routes the same
+       runs/eca_array_first_route.rst), and the release 1.3 build routes the same
        placement.
    * - DR-8
      - A registered cnt_ready stays high through the first cycles of a
@@ -112,7 +112,7 @@ worked against the requirements and the changed specification alone.
      - cnt_ready and score_valid are reset straight from rst_n and stay low
        until all parts have left reset. A beat offered at the first edge
        that samples rst_n low is not accepted.
-     - Closed. The reset_first and reset_pulse runs pass in the round 1.3 bench
+     - Closed. The reset_first and reset_pulse runs pass in the release 1.3 bench
        check.
    * - DR-9
      - After reset no thread has executed END, so done is low, the first
@@ -120,7 +120,7 @@ worked against the requirements and the changed specification alone.
      - minor
      - Tiles leave reset with all threads ended and report done with
        parity 1.
-     - Closed. Every bench run of the round 1.3 bench check starts from reset
+     - Closed. Every bench run of the release 1.3 bench check starts from reset
        and checks its first batch.
    * - DR-10
      - In shift mode the test enable of every clock gate is held at 1, and
@@ -142,7 +142,7 @@ worked against the requirements and the changed specification alone.
        violation or any scan flop without a clock.
      - Closed. make flat-timing times shift mode with ``scan_en`` free on the
        routed netlists of both levels, failing on any hold miss or unclocked
-       register. In the round 1.3 run its hold slack is +10.26 ps at SS and
+       register. In the release 1.3 run its hold slack is +10.26 ps at SS and
        +4.00 ps at FF, with every register clocked. The misses of array_final_2
        (-3.68 ps at SS, -25.10 ps at FF) were repaired by the hold stages of
        global route and the ECO.
@@ -155,7 +155,7 @@ worked against the requirements and the changed specification alone.
        behind its last score of that batch. The gather takes nothing from a
        tile after its end marker until the markers of all tiles for that
        batch have been taken.
-     - Closed. The stalls and parity3 runs pass in the round 1.3 bench check.
+     - Closed. The stalls and parity3 runs pass in the release 1.3 bench check.
    * - DR-13
      - One parity bit cannot tell three batches apart. With score_ready low,
        a score of batch n could be overwritten by batch n+2.
@@ -163,21 +163,21 @@ worked against the requirements and the changed specification alone.
      - batch_done waits until the end marker of the batch before the current
        one has been sent, so a tile never holds scores of two batches of one
        parity, and an OUT waits while its word is full.
-     - Closed. The parity3 run passes in the round 1.3 bench check.
+     - Closed. The parity3 run passes in the release 1.3 bench check.
    * - DR-14
      - Two OUTs to one index in a batch gave one or two scores, depending on
        back-pressure.
      - minor
      - An OUT waits while its word is full, whatever the batch, so each OUT
        produces a score beat, in program order.
-     - Closed. The dup_out case passes in the round 1.3 bench check.
+     - Closed. The dup_out case passes in the release 1.3 bench check.
    * - DR-15
      - Flush to zero was undefined for a product that rounds up to the
        smallest normal number (0x20000001 x 0x1FFFFFFE).
      - minor
      - Results are rounded to 24 bits at unbounded exponent, then flushed if
        below 2^-126. The product gives 0x00800000 in the RTL and the model.
-     - Closed. The fp_special case passes in the round 1.3 bench check, and the
+     - Closed. The fp_special case passes in the release 1.3 bench check, and the
        model's self-test in make test.
    * - DR-16
      - After a reset in the middle of a packet, the sender's held payload
@@ -186,7 +186,7 @@ worked against the requirements and the changed specification alone.
      - The first beat accepted after a reset is a header, and the sender
        must withdraw a held beat while rst_n is low and restart with a
        header (Silkweed-ECA Interface Datasheet, section 7.2).
-     - Closed. The reset_pulse run passes in the round 1.3 bench check.
+     - Closed. The reset_pulse run passes in the release 1.3 bench check.
    * - DR-17
      - The threads of a tile run one program in step, so with bank
        ``c[3:2]`` every thread of every tile loads from the same bank at
@@ -196,7 +196,7 @@ worked against the requirements and the changed specification alone.
      - The bank of counter c of slot s is ``c[3:2] xor s[1:0]``, in the
        loader and in the crossbar alike. The change is not visible at the
        ports.
-     - Closed. The workload run gives 570 cycles a batch in the round 1.3 bench
+     - Closed. The workload run gives 570 cycles a batch in the release 1.3 bench
        check.
    * - DR-18
      - In the array's placement the SFU of five stages missed the 1111 ps
@@ -206,7 +206,7 @@ worked against the requirements and the changed specification alone.
      - The SFU has eight stages, which brings the special-function round
        trip to 12 cycles, the bound itself.
      - Closed. The SFU unit test against the model passes, and the array meets
-       setup at SS in the round 1.3 sign-off run (+17.4 ps).
+       setup at SS in the release 1.3 sign-off run (+17.4 ps).
    * - DR-19
      - Read and lane registers in the counter fetch: a reset in mid-traffic
        with one load in the read register and another in the lane register
@@ -216,14 +216,14 @@ worked against the requirements and the changed specification alone.
      - The read, SRAM-stage, lane and spine-port valid bits are reset with
        the spine, one edge after the internal reset is asserted, while the
        tile's reset follows two edges later (specification, section 6.2).
-     - Closed. The reset_busy run passes in the round 1.3 bench check.
+     - Closed. The reset_busy run passes in the release 1.3 bench check.
    * - DR-20
      - The throughput section quoted 552 cycles a batch, measured with the
        five-cycle fetch. Twelve loads a thread, two cycles longer each, can
        add up to 24 cycles.
      - minor
      - Measured again with the seven-cycle fetch: 570 cycles a batch.
-     - Closed. 570 cycles a batch in the round 1.3 bench check and on the
+     - Closed. 570 cycles a batch in the release 1.3 bench check and on the
        routed netlists (make workload-routed).
    * - DR-21
      - The text said both fixed paths crossed half the spine, while the
@@ -231,7 +231,7 @@ worked against the requirements and the changed specification alone.
      - minor
      - The specification (section 5) now gives the queues' place and what
        each new cycle holds.
-     - Closed. The crossbar slack table of the round 1.3 run gives every entry
+     - Closed. The crossbar slack table of the release 1.3 run gives every entry
        positive by direction (runs/crossbar_slack.rst).
    * - DR-22
      - With the lockups in the RTL, the RTL's ``scan_out`` is 0 while the
@@ -242,7 +242,7 @@ worked against the requirements and the changed specification alone.
        The tiles are macros at the top, so the 48 latches compare pin for
        pin.
      - Closed. Sign-off equivalence of eca_array on the routed netlist passes
-       in the round 1.3 run.
+       in the release 1.3 run.
    * - DR-23
      - The datasheet promised ``scan_out`` = 0, which holds in the RTL only.
        In the netlist with ``scan_en`` at 0 it follows a flop that may have
@@ -251,7 +251,7 @@ worked against the requirements and the changed specification alone.
      - ``scan_out`` is defined only while ``scan_en`` is 1 (Interface
        Datasheet, section 2).
      - Closed. The four-state reset check (RTL) and the scan shift simulation
-       pass in the round 1.3 run.
+       pass in the release 1.3 run.
    * - DR-24
      - The latches pass a tile scan output that the tile RTL ties low, so
        a mutant of the scan links is invisible to the bench.
@@ -259,7 +259,7 @@ worked against the requirements and the changed specification alone.
      - Such mutants are killed, if at all, by the shift simulation over the
        routed netlist, not by the bench. Survivors are listed with the
        mutant results.
-     - Closed. The sign-off mutants check passes in the round 1.3 runs, with
+     - Closed. The sign-off mutants check passes in the release 1.3 runs, with
        the survivors listed in the testbench's README, and make scan-check-
        array passes on the routed netlist.
    * - DR-25
@@ -269,4 +269,4 @@ worked against the requirements and the changed specification alone.
      - The scan section gives each chain's length from the stitched
        netlist, and the shift count is the longest.
      - Closed. make scan-check-array passes a marker through every chain of the
-       round 1.3 array (10,094 to 10,101 flops).
+       release 1.3 array (10,094 to 10,101 flops).

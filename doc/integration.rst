@@ -17,11 +17,13 @@ ports, packet formats and ordering rules are those of the Silkweed-ECA
 Interface Datasheet, and its timing targets those of the Silkweed-ECA
 Specification, section 11.
 
-The views are those of round 1.3 on main, which is not yet released
-(release 1.2 is the current release). They were built by one ``make
-signoff`` from a clean checkout of commit e0b1437 (array_signoff_clean_3,
-runs/eca_array_handoff.rst) and committed in f1fb2c4. The array's views come from the last stage of its
-ECO (eco_vt) on the array routed in that run. The tile was rebuilt in the
+The views are those of release 1.3. They were built by the clean-checkout
+run of commit e0b1437 (array_signoff_clean_3, runs/eca_array_handoff.rst),
+committed in f1fb2c4, and built again, equal to the committed ones, by the
+release run, one ``make signoff`` from a clean checkout of commit 6f3eb09
+with the release bars (array_signoff_clean_4, runs/release_1_3.rst). The
+array's views come from the last stage of its ECO (eco_vt) on the routed
+array. The tile was rebuilt in the
 same run, and its views equal those of tile_final_2 (commit 0e51f97), which
 are the committed ones. The figures of section 8 name the run they come
 from.
@@ -232,7 +234,7 @@ on those layers with four rectangles around it. On the implant layers and
 on M5 to M9 it obstructs the whole die. The project's floorplan check reads
 the box again on the array's final database and in the committed LEF
 (``make check-floorplan``, routed keep-out and LEF keep-out). In the
-round 1.3 array the box holds no cell and no signal or supply shape on
+release 1.3 array the box holds no cell and no signal or supply shape on
 M1 to M4, and 167 signal shapes of M5 and M6, and the LEF's M1 to M4
 obstructions cover exactly the die less the box.
 
@@ -246,7 +248,7 @@ The die size, the signal pins, the bumps and the keep-out (its placement
 blockage and the layers of its routing obstructions) of the routed array
 are read from its database by flow/handoff_tables.tcl and given in the
 following tables, which ``make views`` regenerates with every routed array
-(the round 1.3 array at present). Pin positions are the pin centres along
+(the release 1.3 array at present). Pin positions are the pin centres along
 the edge, and bump positions the centres of the M9 ports, from the lower
 left corner of the die in R0. Pins of one side are interleaved where the
 ranges overlap. The bumps of each rail stand in columns 30 um apart and
@@ -257,7 +259,7 @@ rows 40 um apart (section 6).
 8.2 Clock and Port Arcs
 -----------------------
 
-The clock arrivals and the port arcs of the round 1.3 array are given in
+The clock arrivals and the port arcs of the release 1.3 array are given in
 the following tables, which ``make views`` generates from the array's
 Liberty views and from a timing session of the routed array at each corner
 alone (flow/eca_array/clock_arrivals.tcl). For each kind of sink the
@@ -351,12 +353,10 @@ The drops and power are given in the following table.
 =========================  ==========================  ============  ==================
 Quantity                   Measured                    Limit         Run
 =========================  ==========================  ============  ==================
-Static drop, top level     0.81% VDD, 0.90% VSS        2.6% a rail   round 1.3 release-bar
-                                                                     run (f1fb2c4)
+Static drop, top level     0.81% VDD, 0.90% VSS        2.6% a rail   array_signoff_clean_4
 Static drop, tile          0.12% (0.85 mV)             0.4% a rail   tile_final_2
-Power, sustained workload  143.1 mW (estimate)         none          round 1.3 release-bar
-                                                                     run (f1fb2c4)
-Power, routed workload TT  119.6 mW (estimate)         none          array_signoff_clean_3,
+Power, sustained workload  143.1 mW (estimate)         none          array_signoff_clean_4
+Power, routed workload TT  119.6 mW (estimate)         none          array_signoff_clean_4,
                                                                      make workload-routed
 Power of one tile          5.41 mW                     none          tile_final_2
 =========================  ==========================  ============  ==================
@@ -385,7 +385,7 @@ Figure                                Resting on
 SRAM access, about 240 ps             typical arcs with a 10% derate at SS and FF
 Array setup and hold on SRAM paths    the same arcs (the worst response path from the
                                       SRAM outputs has 114.5 ps of setup slack at SS
-                                      in array_signoff_clean_3, flat timing,
+                                      in array_signoff_clean_4, flat timing,
                                       runs/crossbar_slack.rst)
 Liberty clock tree paths              the SRAM clock pins among the sinks, whose
                                       capacitance is the typical view's
@@ -397,12 +397,9 @@ Top-level drop, array power           5 mW for each SRAM, the specification's fi
 
 The block is signed off only when its sign-off run ends in SIGNOFF PASS,
 and it is not signed off while the sign-off pending list (signoff/pending)
-has rows. The list is empty. Release 1.2 is signed off
-(runs/release_1_2.rst). The round 1.3 build passed every check of both
-levels' sign-off runs and every project check except those named in
-runs/eca_array_handoff.rst, section 7, with setup +17.4 ps at SS and hold
-+4.0 ps at FF in sign-off and flat timing. Round 1.3 is released only after
-a clean-checkout ``make signoff`` of one commit passes at both levels.
+has rows. The list is empty. Release 1.3 is signed off: its clean-checkout
+``make signoff`` with the release bars ended in SIGNOFF PASS at both levels,
+and every project check passed (runs/release_1_3.rst).
 
 The hand-off has the following open items of its own, which are not rows of
 that list.

@@ -268,7 +268,7 @@ Slew, SS                          304 ps          299.5 ps        286.9 ps
 Clock slew, TT                    57 ps           47.3 ps         46.4 ps
 Port skew, SS                     55.6 ps         28.1 ps         31.7 ps
 Crossbar table, worst entry       above 0         +24.6 ps        +39.03 ps
-Routed workload                   570 cycles      not read    570 cycles
+Routed workload                   570 cycles      not read        570 cycles
 Power, TT, sign-off               none            143.08 mW       143.01 mW
 IR drop, VDD / VSS                2.6%            0.81% / 0.90%   1.01% / 0.97%
 Cell area                         none            7,649 um2       7,606 um2
@@ -280,10 +280,13 @@ A release run accepts no --only, so the router check was not run again at
 the release bar. The sign-off run of section 7 passed it at its own bar on
 the same database.
 
-Round 1.3 is not released. It needs a clean-checkout ``make signoff`` of
-one commit whose committed views are those of its own build, run alone on
-the machine from a clone that stands beside the locked limits and with a
-build folder of its own, then the release runs on that build. A build
+These runs did not release round 1.3. The release needed a clean-checkout
+``make signoff`` of one commit whose committed views are those of its own
+build, run alone on the machine from a clone that stands beside the locked
+limits and with a build folder of its own, then the release runs on that
+build. That run, of commit 6f3eb09, rebuilt every view equal to the
+committed one and passed at the release bars at both levels
+(array_signoff_clean_4, runs/release_1_3.rst). A build
 folder serves one checkout only: each stage's record holds its command
 line, which names the checkout's flow folder, so another checkout reruns
 every stage in it.

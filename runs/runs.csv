@@ -101,3 +101,4 @@ array_groute_16,eca_array,groute,-49.1,-99.1,3.7,0,,,e0b1437
 array_final_7,eca_array,final,-3.9,-3.9,-8.7,,0,,e0b1437
 array_eco_11,eca_array,eco,17.4,0.0,3.9,,10,,e0b1437
 array_signoff_clean_3,eca_array,signoff,17.4,0.0,4.1,0,0,7649,e0b1437
+array_signoff_clean_4,eca_array,signoff,17.4,0.0,4.1,0,0,7649,6f3eb09
