@@ -515,7 +515,7 @@ def main():
                 worst = min(rows, key=lambda row: row[key])
                 text.append(f"{label} {worst[key]:+.2f} ps at tile {worst['tile']}")
                 worst_slack = worst[key] if worst_slack is None else min(worst_slack, worst[key])
-            verdict("crossbar table", worst_slack >= 0,
+            verdict("crossbar table", worst_slack > 0,
                     f"{len(rows)} positions, worst " + ", ".join(text)
                     + f", {negative_count} crossbar paths negative")
         except ReportError as error:
