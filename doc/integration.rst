@@ -119,11 +119,11 @@ scan_in          ignored in func mode                ignored in func mode
 scan_out         no function in func mode            no function in func mode
 ===============  ==================================  ===========================================
 
-A transfer at the first edge with ``rst_n`` low is discarded with everything
-else in flight, the reads in the counter read path beside the SRAMs
-included. Every tile program is lost, so the stream after a reset must
-send a CODE packet to each tile whose program is needed before its first
-BATCH packet.
+A beat taken at the first edge with ``rst_n`` low follows the Interface
+Datasheet, section 7.1. Everything else in flight is discarded, the reads in
+the counter read path beside the SRAMs included. Every tile program is lost,
+so the stream after a reset must send a CODE packet to each tile whose program
+is needed before its first BATCH packet.
 
 4. Scan Test
 ============

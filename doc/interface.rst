@@ -86,10 +86,11 @@ are unsigned 16-bit integers. A batch takes 513 beats of the stream.
 3.3 CODE
 --------
 
-A CODE packet writes ``length`` 48-bit microcode words into tile ``tile``,
-the first at word ``address``. Each payload beat carries one word in bits
-47:0, and the address increments by one a beat, modulo 64. A CODE packet for
-a tile number of NUM_TILES or more is accepted and discarded.
+A CODE packet writes ``length`` 48-bit microcode words into tile ``tile``, the
+first at word ``address``. Each payload beat carries one word in bits 47:0,
+and the address increments by one a beat, modulo 64. Bits 127:48 are ignored.
+A CODE packet for a tile number of NUM_TILES or more is accepted and
+discarded.
 
 A CODE packet applies to every batch that follows it in the stream and to
 none before it. The loader accepts the header and at most two payload beats
@@ -133,6 +134,8 @@ Bits      Field   Use
 37:32     --      ignored
 31:0      imm     immediate, counter index, condition or output index
 ========  ======  =======================================================
+
+Fields that an operation does not use are ignored.
 
 4.3 Operations
 --------------
@@ -203,10 +206,11 @@ Bits    Field        Meaning
 63:48   batch        batch number modulo 65536, counted from 0 after reset
 ======  ===========  =======================================================
 
-Batches are numbered in stream order, from 0 after each reset, and every
-BATCH packet is one batch. Every score of batch ``n`` leaves before any score
-of batch ``n+1``. Within a batch the order between tiles, slots and indices is
-free, and scores of one thread and index leave in program order.
+Batches are numbered in stream order, from 0 after each reset. Every BATCH
+packet of 512 payload beats is one batch, and a skipped BATCH packet takes no
+number. Every score of batch ``n`` leaves before any score of batch ``n+1``.
+Within a batch the order between tiles, slots and indices is free, and scores
+of one thread and index leave in program order.
 
 6. Arithmetic
 =============
@@ -271,7 +275,8 @@ LOG2        NaN, or ra below zero (not -0)              NaN
             zero of either sign                         -infinity
             +infinity                                   +infinity
             normal positive, exponent field e           V = (e-127)*2^30 + y,
-                                                        k = -30
+                                                        k = -30, V = 0 gives
+                                                        +0
 EXP2        NaN                                         NaN
             +infinity, or ra >= 128                     +infinity
             -infinity, or ra <= -256                    +0
@@ -298,9 +303,10 @@ program of every tile.
 ``cnt_ready`` and ``score_valid`` are driven by registers that are reset
 straight from ``rst_n``. They are low after the first edge at which ``rst_n``
 is sampled low and stay low until the internal reset has ended in every tile.
-A transfer at that first edge, where the registers still hold their old
-values, is discarded with everything else in flight. No score beat is offered
-after that edge while any part of the block is in reset.
+At that first edge the registers still hold their old values. A counter beat
+taken at that edge is discarded. A score beat taken at that edge is a correct
+score of the batch that it names, and it is not offered again. No score beat
+is offered after that edge while any part of the block is in reset.
 
 7.2 Restarting the Stream
 -------------------------

@@ -17,13 +17,15 @@ document stream.
 
 The array is hardened in ASAP7 at 900 MHz in two levels. The core tile
 (eca_tile) is a logic-only in-order core with eight threads, and it is placed
-NUM_TILES times. NUM_TILES is 12, set from the first synthesis (section 7.1),
-and any even number from 12 to 16 is accepted. Thread ``t`` of every tile
-evaluates the formulas of that tile for document slot ``t``, so the formula
-capacity of a batch grows with the tile count. The top level places the tiles
-in two rows of six around a horizontal spine, which contains eight counter
-SRAMs, the counter crossbar, two special-function units (eca_sfu), the packet
-loader, batch control and the score gather.
+NUM_TILES times. NUM_TILES is 12, set from the first synthesis (section 7.1).
+The RTL builds with any even NUM_TILES from 12 to 16, but only 12 and 14 meet
+the 640-cycle batch period on the sustained workload (section 4), so only
+these two counts are accepted. Thread ``t`` of every tile evaluates the
+formulas of that tile for document slot ``t``, so the formula capacity of a
+batch grows with the tile count. The top level places the tiles in two rows of
+six around a horizontal spine, which contains eight counter SRAMs, the counter
+crossbar, two special-function units (eca_sfu), the packet loader, batch
+control and the score gather.
 
 The counter store is double-buffered. While the tiles read batch ``n`` from one
 half, the loader writes batch ``n+1`` into the other half, and the output
@@ -300,10 +302,10 @@ cannot overflow. END waits until its thread has nothing outstanding.
 
 In steady state the loading of batch ``n+1``, the evaluation of batch ``n`` and
 the draining of batch ``n-1`` proceed together, so the batch period is set by
-the busiest resource. The block is sized for ``I`` = 48 instructions a thread
-and batch (END included), of which ``L`` = 12 are LDC, ``F`` = 4 are special
-functions and ``O`` = 4 are OUT. The load of each resource in one batch is
-given in the following table for NUM_TILES = ``N`` = 12.
+the longest of the three. The block is sized for ``I`` = 48 instructions a
+thread and batch (END included), of which ``L`` = 12 are LDC, ``F`` = 4 are
+special functions and ``O`` = 4 are OUT. The load of each resource in one
+batch is given in the following table for NUM_TILES = ``N`` = 12.
 
 =======================  ====================  ======  ============
 Resource                 Cycles a batch        N = 12  Share of 640
@@ -322,20 +324,32 @@ This makes the counter stream the busiest resource at 12 tiles. The gather
 takes at most 384 scores and one end marker from each tile, 396 beats a batch.
 
 The sustained workload (section 12) takes 570 cycles a batch in the RTL
-testbench (``bench_batch_cycles`` of the sign-off bench check, commit
-c4e0530, with the seven-cycle counter fetch). It took 552 cycles with the
-five-cycle fetch (commit c8d4204). It took 626 cycles at 16 tiles with the five-stage SFU. In the
-workload run the loading half holds the next batch about 40 cycles before each
-swap, so the period is set by the evaluation of the program, not by the
-stream. Evaluation needs at least the 384 cycles of selection. In the other
-cycles no thread of a tile is ready, because each waits for a result, a load
-or a special function, or the tile has ended and waits for the swap.
+testbench (``bench_batch_cycles`` of the sign-off bench check of the release
+1.3 run). In the workload run the loading half holds the next batch about 40
+cycles before each swap, so the period is set by the evaluation of the
+program, not by the busiest resource. Evaluation needs at least the 384
+cycles of selection. In the other cycles no thread of a tile is ready,
+because each waits for a result, a load or a special function, or the tile
+has ended and waits for the swap.
 
-Because the output buffers drain during the next batch, evaluation and draining
-do not add, and the place of the OUTs in the program does not change the batch
-period. Because the bank is rotated by the slot (section 2.5), each bank
-serves exactly a quarter of the reads of a batch, 288 at 12 tiles, whatever
-counter indices the programs use. Loads of many tiles that meet on one bank in
+The batch period of the sustained workload at each tile count that the RTL
+builds is given in the following table. Every tile is programmed. The figures
+come from the testbench's workload run at each count, on the RTL of release
+1.3 (runs/workload_tile_counts.rst). Evaluation sets the period at every
+count, and at 16 tiles it exceeds 640 cycles.
+
+=========  ==============  ============
+NUM_TILES  Cycles a batch  Share of 640
+=========  ==============  ============
+12         570             89%
+14         588             92%
+16         655             102%
+=========  ==============  ============
+
+Because the output buffers drain during the next batch, the draining of the
+scores does not add to the batch period. Because the bank is rotated by the
+slot (section 2.5), each bank serves exactly a quarter of the reads of a
+batch, 288 at 12 tiles, whatever counter indices the programs use. Loads of many tiles that meet on one bank in
 one cycle are spread over the following cycles by the round-robin grant.
 
 5. Latency
@@ -447,7 +461,8 @@ SDC leaves ``scan_en`` free, and only the sign-off modes hold it by case
 analysis (0 in func, 1 in shift). The same effect hides the shift paths of
 every gated flop (the microcode store) from the shift-mode sign-off, so a
 project timing run at the 10 ns shift clock with ``scan_en`` left free checks
-them on the flat routed netlist at SS and FF (design review DR-11, open).
+them on the flat routed netlist at SS and FF. This run closes design review
+DR-11.
 
 6.2 Reset
 ---------
@@ -850,11 +865,11 @@ Crossbar slack              worst setup slack of crossbar paths for each
 
 The sustained workload is defined in model/workload.py and runs with
 ``cnt_valid`` and ``score_ready`` held high. The stream is one CODE packet for
-each of the 12 tiles (48 words from address 0, 49 beats each), followed by
-BATCH packets, eight in the testbench's workload run (4,692 beats in all). The
-batch period is the largest interval between the acceptance of the last score
-of one batch and that of the next, after the first batch. It must not exceed
-640 cycles.
+every tile, NUM_TILES packets at any tile count (48 words from address 0, 49
+beats each), followed by BATCH packets, eight in the testbench's workload run
+(4,692 beats in all at 12 tiles). The batch period is the largest interval
+between the acceptance of the last score of one batch and that of the next,
+over every pair of successive batches. It must not exceed 640 cycles.
 
 Each tile runs a program of 48 words, END included, with the instruction mix
 given in the following table. It matches the sizing case of section 4.
@@ -896,8 +911,8 @@ counter with index
     k = 16 (p mod 32) + 4 (j mod 4) + floor(p / 32),   p = 3t + floor(j / 4)
 
 so every thread reads three counters from each bank (``k[3:2] = j mod 4``,
-bank ``k[3:2] xor s[1:0]``), and the 144 indices of the 12 tiles are all
-different. The counters of batch ``n``
+bank ``k[3:2] xor s[1:0]``), and the indices of all tiles are different (144
+at 12 tiles, 192 at 16). The counters of batch ``n``
 are 16-bit values drawn from Python's ``random.Random`` seeded with
 ``0x5EED x 65536 + n``, slot 0 first and counter 0 first within a slot, so the
 scores change from batch to batch.
