@@ -102,3 +102,4 @@ array_final_7,eca_array,final,-3.9,-3.9,-8.7,,0,,e0b1437
 array_eco_11,eca_array,eco,17.4,0.0,3.9,,10,,e0b1437
 array_signoff_clean_3,eca_array,signoff,17.4,0.0,4.1,0,0,7649,e0b1437
 array_signoff_clean_4,eca_array,signoff,17.4,0.0,4.1,0,0,7649,6f3eb09
+array_signoff_clean_5,eca_array,signoff,17.4,0.0,4.1,0,0,7649,dd3c73e
